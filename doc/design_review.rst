@@ -117,7 +117,10 @@ First review
        fallback banks 42 um, so the FTQ cannot stand between them and the
        north pins.
      - minor
-     - The FTQ and the redirect register stand beside the fallback banks.
+     - At the synthesized cell area the band is only 27.5 um tall, so the
+       fallback banks stand upright in the north-west corner of the west
+       strip and the band holds target select, the hash, the FTQ and the
+       redirect register.
      - Floorplan picture and the floorplan check in CI
    * - DR-14
      - If ``power_good`` falls without an isolation request, an unknown hit

@@ -513,22 +513,27 @@ Area                   Contents
 =====================  ==========================================================
 PD_TRACE               197.9 x 102.1 um against the south edge, east of the west
                        strip: the eight trace banks and all of ``trace_domain``
-north band             the fallback banks above the centre of the bank row,
-                       ``target_select``, the loop's hash and the clamps along
+north band             ``target_select``, the loop's hash and the clamps along
                        the domain boundary, the FTQ and ``redirect_input``
-                       beside the fallback banks near the north pins
-west strip             61 um wide: ``ahb_bridge``, ``register_file`` and
-                       ``power_control``
+                       near the north pins
+west strip             61 um wide: the two fallback banks in its north-west
+                       corner, ``fallback_table``, ``ahb_bridge``,
+                       ``register_file`` and ``power_control``
 =====================  ==========================================================
 
 The trace banks stand in one row as four way pairs. The two banks of a way
 face each other across a 12 um channel that holds that way's share of the
 compare and select logic. They are turned so that the read data pins lie at
 the top, next to the domain boundary and the hit register, and only the
-eight-bit row addresses make the long trip from the hash. The fallback banks
-lie on their side with their pins facing north, so that the fallback
-compare sits next to target select. Every macro keeps a 2 um halo free of
-cells.
+eight-bit row addresses make the long trip from the hash.
+
+The fallback banks stand upright in the north-west corner, flush with the
+core's north and west edges, and face each other across a 12 um channel
+that holds their compare logic. The band above the trace region is only
+27.5 um tall, lower than a 42 um bank, and a bank turned on its side puts
+its M4 pins across the M4 tracks, where the router finds no access to
+them. Every macro stands so that all its pins lie on M4 tracks, and keeps a
+2 um halo free of cells. The west pins stay below the fallback banks.
 
 The pins follow the interfaces: fetch, redirect, ``core_clk`` and
 ``core_reset_n`` on the north edge; the retire port on the south edge of

@@ -4,19 +4,20 @@
 DESIGN          := next_fetch_predictor
 TRACE_MODULE    := trace_domain
 RTL_FILES       ?= $(sort $(wildcard rtl/*.v))
-EXTRA_RTL_FILES ?=
 SDC_FILE        ?= constraints/next_fetch_predictor.sdc
 SDC_MODE        ?= func_on
 
 # Machine
-THREADS ?= 4
+THREADS ?= 8
 
 # Platform
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VT_LIST      ?= RVT LVT
 VT_TAGS      := $(patsubst %VT,%,$(VT_LIST))
-CELL_LEFS    := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CLOCK_VT     ?= SLVT
+CLOCK_TAG    := $(patsubst %VT,%,$(CLOCK_VT))
+CELL_LEFS    := $(foreach tag,$(VT_TAGS) $(CLOCK_TAG),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 MACRO_NAMES  := fakeram_256x128 fakeram_256x64
 MACRO_LEFS   := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 MACRO_LIBS   := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
@@ -56,4 +57,3 @@ PLACE_BINS       ?= 128
 TAP_DISTANCE     ?= 25
 SETUP_MARGIN_PS  ?= 0
 HOLD_MARGIN_PS   ?= 15
-OCV_DERATE       ?= 0.05

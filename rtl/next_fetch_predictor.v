@@ -220,10 +220,10 @@ module next_fetch_predictor #(
     wire        trace_dropped;
     wire        trace_write;
 
-    // The hit length has no user outside the trace domain, and the clamped
-    // scan outputs wait for the chains to be stitched.
+    // The hit length has no user outside the trace domain. The trace scan
+    // outputs leave through clamps of their own, so that a chain's output
+    // is held low while the trace domain is off.
     wire [1:0]  hit_length_unused;
-    wire [3:0]  scan_trace_unused;
 
     isolation_clamp #(
         .WIDTH(CLAMP_WIDTH)
@@ -267,7 +267,7 @@ module next_fetch_predictor #(
             trace_built,
             trace_dropped,
             trace_write,
-            scan_trace_unused
+            scan_trace_out
         })
     );
 
@@ -510,8 +510,7 @@ module next_fetch_predictor #(
         .core_reset_active(core_reset)
     );
 
-    // Tie off the scan outputs until the chains are stitched
+    // Tie off the always-on scan outputs until the chains are stitched
     assign scan_aon_out = 8'b0;
-    assign scan_trace_out = 4'b0;
 
 endmodule

@@ -1,5 +1,5 @@
 # Sign-off configuration of the next-fetch predictor
-include = "signoff/next_fetch_predictor.limits.toml"
+include = ["signoff/next_fetch_predictor.limits.toml", "signoff/next_fetch_predictor.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -45,7 +45,20 @@ scheme = "synchroniser"
 from = ["power_good"]
 reason = "the power controller's power-good level, asynchronous to both clocks"
 
-# Peak workload: a lookup every loop and two retire records every cycle
+# Scan chains, stitched after placement
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_aon_in*", "scan_aon_out*", "scan_trace_in*", "scan_trace_out*"]
+stage = "layout"
+reason = "the scan chains and their port buffers are stitched into the placed design"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold scan data where a chain passes from core_clk to ahb_clk"
+
+# Peak workload: a lookup every loop and two retire records every cycle; the
+# bumps' positions are the power sources, in the included bumps file
 [power]
 workload = "test=workload"
 from_ns = "steady_from_ns"

@@ -172,7 +172,8 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {[llength $wrong] == 0}] "$pins pins, [llength $wrong] on the wrong side [lrange $wrong 0 2]"
 
 # Macro orientations: trace banks in one row of pairs facing across the
-# channel with read data up, fallback banks above the row with pins north
+# channel with read data up, fallback banks upright in the north-west corner
+# facing across the same channel, every pin on a track
 proc bank_number {inst} {
     regexp {(\d+)} [regsub {^.*/} [$inst getName] ""] -> number
     return $number
@@ -224,20 +225,40 @@ foreach bank $trace_banks {
     set previous_x [$box xMax]
 }
 set row_center [expr {([[[lindex $trace_banks 0] getBBox] xMin] + [[[lindex $trace_banks end] getBBox] xMax]) / 2.0}]
-set fallback_center 0.0
-foreach bank $fallback_banks {
+set fallback_banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $fallback_banks]
+foreach bank $fallback_banks facing {east west} {
     lassign [pin_offset $bank clk] clock_x clock_y
     set box [$bank getBBox]
-    if {$clock_y <= 0 || [$box getDX] < [$box getDY]} {
-        lappend faults "[$bank getName] pins not north"
+    if {($facing eq "east") != ($clock_x > 0) || [$box getDY] < [$box getDX]} {
+        lappend faults "[$bank getName] pins not $facing"
     }
-    if {[$box yMin] < [$region yMax]} {
-        lappend faults "[$bank getName] not above the trace region"
+    if {[$box xMax] > [$region xMin] || abs([$box yMax] - [$core yMax]) > 0.1 * $dbu} {
+        lappend faults "[$bank getName] not in the north-west corner"
     }
-    set fallback_center [expr {$fallback_center + ([$box xMin] + [$box xMax]) / 2.0 / [llength $fallback_banks]}]
 }
-if {abs($fallback_center - $row_center) > 5 * $dbu} {
-    lappend faults [format "fallback banks centred %.1f um off the bank row" [um [expr {$fallback_center - $row_center}]]]
+if {[llength $fallback_banks] == 2} {
+    set gap [expr {[[[lindex $fallback_banks 1] getBBox] xMin] - [[[lindex $fallback_banks 0] getBBox] xMax]}]
+    if {abs($gap - $channel) > 0.1 * $dbu} {
+        lappend faults [format "fallback channel %.2f um" [um $gap]]
+    }
+}
+
+# Every signal pin of every macro on an M4 track
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
+foreach inst $macros {
+    set off 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+            incr off
+        }
+    }
+    if {$off} {
+        lappend faults "[$inst getName] has $off pins off the M4 tracks"
+    }
 }
 verdict "macro orientation" [expr {[llength $trace_banks] == 8 && [llength $fallback_banks] == 2 && [llength $faults] == 0}] \
     "[llength $trace_banks] trace and [llength $fallback_banks] fallback banks [join $faults {, }]"

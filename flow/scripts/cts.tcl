@@ -107,7 +107,9 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_roots]"
 
-# Build the trees
+# Build the trees from the clock buffers, which the resizer may not use
+set clock_buffers [get_lib_cells "*/*_ASAP7_75t_$::env(CLOCK_TAG)"]
+unset_dont_use $clock_buffers
 # Name the nets to build, so that no tree goes above the port and gate buffers
 # The gated branch is then not balanced by the tree builder, but by hand below.
 set tree_nets [list clkbuf_port_core_clk_out clkbuf_gate_trace_clock_out [[[$block findBTerm ahb_clk] getNet] getName]]
@@ -119,6 +121,7 @@ clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -repair_clock_nets
+set_dont_use $clock_buffers
 
 # Find the leaf nets of a tree, those that clock registers
 proc tree_nets {root} {
@@ -317,7 +320,6 @@ if {$delays} {
     estimate_parasitics -placement
 }
 
-
 set file [open $reports/cts_insertion.txt w]
 set worst [report_insertion $file "after the tree"]
 close $file
@@ -331,18 +333,21 @@ set file [open $reports/cts_timing.txt w]
 puts $file "after the tree"
 report_slack $file
 
-# Stop here when the tree leaves setup far beyond what repair recovers
+# Stop here when the tree leaves setup far beyond what repair recovers, on
+# more than a few paths
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-if {$setup_wns < -$::env(SETUP_STOP_PS)} {
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+if {$setup_wns < -$::env(SETUP_STOP_PS) && $setup_tns < -100 * $::env(SETUP_STOP_PS)} {
     close $file
     report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -digits 1 \
         > $reports/cts_setup_paths.txt
     write_db $flow_dir/cts_failed.odb
-    error [format "setup WNS %.1f ps at the slow corner after the tree, beyond the %s ps that repair is given" \
-        $setup_wns $::env(SETUP_STOP_PS)]
+    error [format "setup WNS %.1f ps at the slow corner after the tree, TNS %.0f ps, beyond what repair is given" \
+        $setup_wns $setup_tns]
 }
 
-# Repair setup, then hold, at both corners
+# Repair slew and load, then setup and hold at both corners
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 

@@ -121,8 +121,11 @@ puts [format "Cell area: always-on %.1f um2, trace %.1f um2 (flops at scan twin 
 if {$trace_x0 - $core_x0 < 40.0} {
     error [format "the trace region leaves only %.1f um for the west always-on strip" [expr {$trace_x0 - $core_x0}]]
 }
-if {$core_y1 - $trace_y1 < $fallback_width + 4 * $halo} {
-    error "the band above the trace region is lower than the fallback banks"
+if {$trace_x0 - $core_x0 < 2 * $fallback_width + $channel + 4 * $halo} {
+    error "the west strip is narrower than the fallback bank pair"
+}
+if {$core_y1 - $trace_y1 < 8 * $row_height} {
+    error "the band above the trace region is lower than eight rows"
 }
 
 proc um {value} {
@@ -190,15 +193,43 @@ for {set way 0} {$way < 4} {incr way} {
 }
 set row_center [expr {$trace_x0 + $trace_width / 2.0}]
 
-# Place the fallback banks side by side above the bank row centre, lying down with their pins north
-set fallback_y [snap [expr {$trace_y1 + 2 * $halo}] $row_height]
-set fallback_x [expr {$row_center - $fallback_height - $channel / 2.0}]
-foreach bank $fallback_banks {
-    set orient [orientation_for $bank {north right}]
-    set x [snap $fallback_x $site_width]
+# Place the fallback banks upright in the north-west corner of the west
+# strip, flush with the core's north and west edges, as a pair facing each
+# other across a channel with read data down. Turned on their side, their M4
+# pins lay across the M4 tracks and the router found no access to them; the
+# band above the trace region is lower than an upright bank.
+set fallback_y [expr {$core_y1 - $fallback_height}]
+set fallback_x [list $core_x0 [expr {$core_x0 + $fallback_width + $channel}]]
+foreach bank $fallback_banks facing {{east down} {west down}} x $fallback_x {
+    set orient [orientation_for $bank $facing]
+    set x [snap $x $site_width]
     place_macro -macro_name [$bank getName] -location [list $x $fallback_y] -orientation $orient
     puts [format "Fallback %s %s at (%.3f, %.3f)" [$bank getName] $orient $x $fallback_y]
-    set fallback_x [expr {$fallback_x + $fallback_height + $channel}]
+}
+
+# Move each macro down to the nearest position that puts all its M4 pins on
+# M4 tracks, and stop if none does
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
+foreach inst [concat $trace_banks $fallback_banks] {
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend offsets [expr {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch}]
+    }
+    set offsets [lsort -unique -integer $offsets]
+    if {[llength $offsets] != 1} {
+        error "[$inst getName]: M4 pins at [llength $offsets] different offsets from the M4 tracks"
+    }
+    set shift [lindex $offsets 0]
+    if {$shift != 0} {
+        lassign [$inst getLocation] x y
+        place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] \
+            [expr {($y - $shift) / double($dbu)}]] -orientation [$inst getOrient]
+        puts [format "%s moved down %.3f um onto the M4 tracks" [$inst getName] [expr {$shift / double($dbu)}]]
+    }
 }
 foreach inst [concat $trace_banks $fallback_banks] {
     $inst setPlacementStatus FIRM

@@ -15,10 +15,10 @@ suppress_message STA 1140
 # Read the Liberty views of both corners, the standard cells first so that
 # the session keeps their units (ps, fF) rather than the SRAMs' (ns, pF)
 define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
 }
 
@@ -64,8 +64,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
 # nearly three times what a tree routed there sees
 set_wire_rc -clock -layer M5
 
-# Keep the resizer off cells without a scan twin and off the slivers
-set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*} $::env(SYNTH_DONT_USE)]
+# Keep the resizer off cells without a scan twin, off the slivers and off
+# the clock tree's own buffers
+set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*} $::env(SYNTH_DONT_USE) "*_ASAP7_75t_$::env(CLOCK_TAG)"]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -62,12 +62,11 @@ foreach {grid domain pins m9_offset} [list core_grid CORE {-pins M9} $mesh_offse
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
 
-# Join the SRAMs' M4 supply pins to the straps across them: M5 over the
-# upright trace banks, M6 over the fallback banks, which lie on their side
-foreach {grid domain master layer} {trace_macros PD_TRACE fakeram_256x128 M5 aon_macros CORE fakeram_256x64 M6} {
+# Join the SRAMs' M4 supply pins to the upright M5 straps across them
+foreach {grid domain master} {trace_macros PD_TRACE fakeram_256x128 aon_macros CORE fakeram_256x64} {
     define_pdn_grid -name $grid -macro -cells $master -voltage_domains $domain \
         -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-    add_pdn_connect -grid $grid -layers [list M4 $layer]
+    add_pdn_connect -grid $grid -layers {M4 M5}
 }
 
 pdngen

@@ -46,4 +46,14 @@ set_io_pin_constraint -pin_names $north_ports -region top:*
 # registers and buffers stay on the always-on supply
 set_io_pin_constraint -pin_names $south_ports \
     -region [format "bottom:%.2f-%.2f" [expr {[$core xMin] / double($dbu)}] $west_strip_end]
-set_io_pin_constraint -pin_names $west_ports -region left:*
+
+# Keep the west pins below the fallback banks in the north-west corner
+set west_end [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] - [$core xMin] < 5 * $dbu} {
+        set west_end [expr {min($west_end, [$box yMin] / double($dbu) - 4.0)}]
+    }
+}
+set_io_pin_constraint -pin_names $west_ports \
+    -region [format "left:%.2f-%.2f" [expr {[$core yMin] / double($dbu)}] $west_end]

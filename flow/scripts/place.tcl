@@ -8,7 +8,7 @@ set stop_after_global [expr {$::env(PLACE_STOP) eq "global"}]
 set stage [expr {$stop_after_global ? "global_place" : "place"}]
 mark_netlist_cells
 
-# Setup slack at the slow corner and hold slack at the fast one, in ps
+# Read the worst and total negative slack of a corner, in ps
 proc slack_ps {corner side} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
@@ -51,9 +51,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Swap in the scan flops
+# Swap in the scan flops, with a tie cell beside each scan input
 swap_scan_flops
-repair_tie_fanout -separation 1.0 -max_fanout 8 [join $::env(TIE_LOW) /]
+repair_tie_fanout -separation 1.0 [join $::env(TIE_LOW) /]
 assign_added_cells
 connect_supplies
 
@@ -106,6 +106,11 @@ estimate_parasitics -placement
 report_timing_summary "repair_timing setup"
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+# Clear the slews that sizing and legalization left over the limit
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
 assign_added_cells
 legalize_domains
 legalize
@@ -113,7 +118,7 @@ optimize_mirroring
 connect_supplies
 check_placement -verbose -report_file_name $reports/place_check_placement.txt
 estimate_parasitics -placement
-report_timing_summary "repair_timing hold"
+report_timing_summary "hold and slew"
 
 # Write the reports
 report_checks -path_delay max -group_path_count 20 -scenes slow -format full_clock_expanded \
@@ -125,6 +130,7 @@ foreach {corner side label} {slow max "setup slow" fast max "setup fast" fast mi
     puts $file [format "%-11s WNS %8.1f ps  TNS %10.1f ps" $label [slack_ps $corner $side] [tns_ps $corner $side]]
 }
 close $file
+
 # List the worst register paths with their depth in cells, for the RTL owners
 set file [open $reports/place_long_paths.txt w]
 puts $file [format "%9s %6s  %s" "slack ps" cells "startpoint -> endpoint"]
@@ -143,9 +149,33 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 59] {
     puts $file [format "%9.1f %6d  %s -> %s" {*}$row]
 }
 close $file
-report_design_area > $reports/place_area.txt
+# Write the utilization: cells, taps and macros over the core
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set area(macro) 0.0
+set area(trace) 0.0
+set area(aon) 0.0
+set area(tap) 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+        set kind tap
+    } else {
+        set kind [expr {[$inst getGroup] ne "NULL" ? "trace" : "aon"}]
+    }
+    set area($kind) [expr {$area($kind) + $cell_area}]
+}
+set file [open $reports/place_utilization.txt w]
+puts $file [format "core area        %10.1f um2" $core_area]
+foreach kind {aon trace tap macro} {
+    puts $file [format "%-16s %10.1f um2" "$kind cells" $area($kind)]
+}
+puts $file [format "utilization      %10.1f %%" [expr {100 * ($area(aon) + $area(trace) + $area(tap) + $area(macro)) / $core_area}]]
+close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 run_checks $stage
 
 write_db $flow_dir/place.odb
-source $::env(FLOW_SCRIPTS)/picture.tcl

@@ -3,7 +3,6 @@ set input $::env(FLOW_DIR)/cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/domain.tcl
-set_thread_count [expr {min($::env(THREADS), 4)}]
 set_propagated_clock [all_clocks]
 
 proc report_slack {file stage} {
@@ -34,23 +33,37 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally and keep the congestion summary
-pin_access
-tee -file $reports/route_global.log {
-    global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 30 -verbose
+# Sum the overflow that a congestion report lists
+proc overflow_in {report} {
+    set total 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+            incr total $amount
+        }
+        close $file
+    }
+    return $total
 }
+
+# Route globally, which stops on congestion that it cannot resolve
+pin_access
+file delete $reports/route_congestion.rpt $reports/route_congestion_design.rpt $reports/route_congestion_timing.rpt
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 30 -verbose
 set file [open $reports/route_timing.txt w]
 estimate_parasitics -global_routing
 report_slack $file "global route"
 
-# Stop before detailed routing when setup is far beyond what repair recovers
+# Stop before detailed routing when setup is far beyond what repair
+# recovers, on more than a few paths
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-if {$setup_wns < -$::env(SETUP_STOP_PS)} {
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+if {$setup_wns < -$::env(SETUP_STOP_PS) && $setup_tns < -100 * $::env(SETUP_STOP_PS)} {
     close $file
     report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -digits 1 \
         > $reports/route_setup_paths.txt
-    error [format "setup WNS %.1f ps at the slow corner after global routing, beyond the %s ps that repair is given" \
-        $setup_wns $::env(SETUP_STOP_PS)]
+    error [format "setup WNS %.1f ps at the slow corner after global routing, TNS %.0f ps, beyond what repair is given" \
+        $setup_wns $setup_tns]
 }
 
 # Repair slew, load and timing on the routed wires, then route the moved cells again
@@ -64,9 +77,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 global_route -start_incremental
 legalize
-tee -file $reports/route_global_repair.log {
-    global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt -verbose
-}
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 check_placement -verbose
 connect_supplies
 estimate_parasitics -global_routing
@@ -115,14 +126,9 @@ report_checks -path_delay min -group_path_count 5 -scenes fast -format full_cloc
 
 # Record the figures
 set summary [open $reports/route_summary.txt w]
-foreach log [list $reports/route_global.log $reports/route_global_repair.log] {
-    set source [open $log]
-    foreach line [split [read $source] "\n"] {
-        if {[regexp {^(Total|\s*M\d)\s.*%} $line] || [regexp -nocase {overflow} $line]} {
-            puts $summary "[file rootname [file tail $log]]: $line"
-        }
-    }
-    close $source
+foreach {stage report} [list "global route" $reports/route_congestion.rpt \
+    "after design repair" $reports/route_congestion_design.rpt "after timing repair" $reports/route_congestion_timing.rpt] {
+    puts $summary "global route overflow, $stage: [overflow_in $report]"
 }
 puts $summary "detailed route violations: $violations"
 puts $summary "unrouted nets: [expr {$unrouted ? "yes" : "none"}]"

@@ -9,7 +9,6 @@ set trace_prefix "u_$::env(TRACE_MODULE)/"
 set aon_chains $::env(SCAN_AON_CHAINS)
 set trace_chains $::env(SCAN_TRACE_CHAINS)
 set latch_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
-set clamp_master [$db findMaster $::env(SCAN_CLAMP_CELL)]
 set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 
 proc center {inst} {
@@ -269,8 +268,36 @@ if {$ahb_count} {
     lset aon_runs $ahb_chain [concat $core_run $ahb_order]
 }
 
-# Plan the trace chains along the curve
-set trace_runs [cut_runs [hilbert_order $flops(trace)] [chain_lengths [llength $flops(trace)] $trace_chains]]
+# Plan the trace chains as loops that leave and return at the region's west
+# edge, next to their ports
+# The region reaches 200 um east of the ports, and a chain that ended out
+# there missed the output budget of its scan port by over 100 ps.
+proc sweep_order {insts east} {
+    set column [expr {4 * $::dbu}]
+    set keyed {}
+    foreach inst $insts {
+        lassign [center $inst] x y
+        set index [expr {$x / $column}]
+        set height [expr {$index % 2 ? -$y : $y}]
+        lappend keyed [list [expr {$east ? $index : -$index}] $height $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc loop_runs {insts lengths} {
+    set by_height [lmap inst $insts {list [lindex [center $inst] 1] $inst}]
+    set ordered [lmap entry [lsort -integer -decreasing -index 0 $by_height] {lindex $entry 1}]
+    set runs {}
+    foreach band [cut_runs $ordered $lengths] {
+        set half [expr {[llength $band] / 2}]
+        set out [sweep_order [lrange $band 0 [expr {$half - 1}]] 1]
+        set back [sweep_order [lrange $band $half end] 0]
+        lappend runs [concat $out $back]
+    }
+    return $runs
+}
+
+set trace_runs [loop_runs $flops(trace) [chain_lengths [llength $flops(trace)] $trace_chains]]
 
 # Pair each run with the port pair that costs the least wire, and turn it to match
 proc assign_ports {runs in_pattern out_pattern fixed_tail} {
@@ -334,8 +361,9 @@ proc join_pin {iterm net} {
 }
 
 # Take the scan output port's driver from its tie-off and put it on the chain
-# Synthesis ties the ports low through port buffers and removes the trace
-# scan clamps, whose outputs had no load, so both are found and rebuilt here.
+# Synthesis ties the always-on ports low through port buffers; the trace
+# ports are driven by isolation clamps of the netlist, whose data input is
+# tied low until the chain's last flop takes it here.
 proc drive_port {port_name source_net} {
     global block buffer_master
     set bterm [$block findBTerm $port_name]
@@ -350,11 +378,19 @@ proc drive_port {port_name source_net} {
         if {$upstream_driver eq "" || [string match TIE* [[[$upstream_driver getInst] getMaster] getName]]} {
             append story " <- [[$buffer getMaster] getName] [$buffer getName] <- tie-off"
             join_pin $input_pin $source_net
-            return "$story; buffer rewired"
+            lassign [port_center $bterm] x y
+            $buffer setLocation $x $y
+            return "$story; buffer rewired and moved to the port"
         }
         append story " <- [[$buffer getMaster] getName] [$buffer getName]"
         set driver $upstream_driver
         set port_net $upstream
+    }
+    if {$driver ne "" && [string match u_isolation_clamp* [[$driver getInst] getName]]} {
+        set clamp [$driver getInst]
+        append story " <- [[$clamp getMaster] getName] [$clamp getName]"
+        join_pin [$clamp findITerm A] $source_net
+        return "$story; clamp data input rewired"
     }
     if {$driver ne ""} {
         set inst [$driver getInst]
@@ -368,30 +404,6 @@ proc drive_port {port_name source_net} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     return "$story; new port buffer"
-}
-
-# Find the clamp data input that the trace scan outputs must pass
-set clamp_cells {}
-foreach inst [$block getInsts] {
-    if {[string match u_isolation_clamp* [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]} {
-        lappend clamp_cells $inst
-    }
-}
-if {![llength $clamp_cells]} {
-    error "no isolation clamp cells found"
-}
-set pass_net [[[lindex $clamp_cells 0] findITerm B] getNet]
-puts "Isolation clamps: [llength $clamp_cells], enable net [$pass_net getName]"
-
-proc nearest {insts point} {
-    set best ""
-    foreach inst $insts {
-        set d [distance [center $inst] $point]
-        if {$best eq "" || $d < [lindex $best 0]} {
-            set best [list $d $inst]
-        }
-    }
-    return [lindex $best 1]
 }
 
 # Stitch a chain from its scan input port through its flops
@@ -447,7 +459,6 @@ proc stitch {path in_port label} {
 }
 
 set file [open $reports/scan_stitch.log w]
-set new_clamps {}
 for {set i 0} {$i < $aon_chains} {incr i} {
     lassign [stitch [lindex $aon_plan $i] "scan_aon_in\[$i\]" aon_$i] end latches
     set story [drive_port "scan_aon_out\[$i\]" $end]
@@ -457,22 +468,12 @@ for {set i 0} {$i < $trace_chains} {incr i} {
     set path [lindex $trace_plan $i]
     lassign [stitch $path "scan_trace_in\[$i\]" trace_$i] end latches
 
-    # Pass the chain end through a clamp of its own beside the others
-    set neighbour [nearest $clamp_cells [center [lindex $path end]]]
-    set name [regsub {bit_clamp\\?\[\d+\\?\]} [$neighbour getName] "scan_clamp\\\[$i\\\]"]
-    if {[$block findInst $name] ne "NULL"} {
-        error "clamp $name already exists"
+    # The chain ends on the data input of the port's isolation clamp
+    set story [drive_port "scan_trace_out\[$i\]" $end]
+    if {![string match "*clamp data input rewired" $story]} {
+        error "scan_trace_out\[$i\] is not driven by an isolation clamp: $story"
     }
-    set clamp [odb::dbInst_create $block $clamp_master $name]
-    [$clamp findITerm A] connect $end
-    [$clamp findITerm B] connect $pass_net
-    set clamped [odb::dbNet_create $block "${name}_out"]
-    [$clamp findITerm Y] connect $clamped
-    $clamp setLocation {*}[$neighbour getLocation]
-    $clamp setPlacementStatus PLACED
-    lappend new_clamps $clamp
-    set story [drive_port "scan_trace_out\[$i\]" $clamped]
-    puts $file "scan_trace_out\[$i\]: $story; clamp $name"
+    puts $file "scan_trace_out\[$i\]: $story"
 }
 close $file
 

@@ -14,7 +14,8 @@ if {$corner eq "design"} {
     source $::env(FLOW_SCRIPTS)/load.tcl
 } else {
     define_corners $corner
-    set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+    set libs [expr {$corner eq "slow" ? [concat $::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS)] \
+        : [concat $::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS)]}]
     foreach lib [concat $libs $::env(MACRO_LIBS)] {
         read_liberty $lib
     }

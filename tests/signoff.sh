@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Sign-off run: every stage to the hand-off views, the command in every mode, and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/next_fetch_predictor.toml
+out=build/signoff-run
+mkdir -p "$out"
+passed=0
+failed=0
+threads=${THREADS:-8}
+
+# Record one check's outcome
+check() {
+    local name=$1
+    shift
+    echo "[signoff] $name: running"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "[signoff] $name: pass"
+        passed=$((passed + 1))
+    else
+        tail -n 25 "$out/$name.log"
+        echo "[signoff] $name: FAIL (log in $out/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+# Build every stage, then stop if the flow did not reach the views
+check flow make views
+if [ ! -f build/views/next_fetch_predictor.v ]; then
+    echo "[signoff] the flow did not reach the hand-off views"
+    echo "$passed passed, $((failed + 1)) failed"
+    exit 1
+fi
+check bumps make check-bumps
+
+# Run the command whole; with RECORD=1 it renews runs/signoff.csv
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+check command signoff run "$config" -j "$threads" --out build/signoff/full "${record[@]}"
+grep "^SIGNOFF" "$out/command.log"
+
+# Run the project's own checks, each beside its planted fault
+for name in floorplan outline slvt insertion control-x power-cycle scan-shift; do
+    check "$name" make "check-$name"
+    check "$name-fault" make "check-$name-fault"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
