@@ -190,3 +190,8 @@ signoff:
 -include tests/ci.mk
 -include tests/layout.mk
 -include tests/sim.mk
+
+# Run a script of your own with the flow's settings, to inspect a database
+.PHONY: openroad-script
+openroad-script:
+	$(OPENROAD_RUN) $(SCRIPT)

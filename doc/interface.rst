@@ -60,7 +60,10 @@ scan_trace_out              4      out   \-         trace-domain chain outputs
 
 While ``fetch_valid`` is low every other ``fetch_*`` output is zero. Outside
 the data phase of a read with an OKAY response ``ahb_hrdata`` is zero. The
-scan outputs are zero until the chains are stitched.
+scan outputs are zero while ``test_mode`` is low, and zero in the RTL,
+where the chains are not yet stitched. The trace-domain scan outputs are
+also zero while the clamps are closed, which in test mode follows
+``power_isolate``.
 
 Redirect
 ^^^^^^^^

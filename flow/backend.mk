@@ -16,14 +16,18 @@ CTS_DELAY_STEP_PS    ?= 22
 
 # Stop the tree and routing stages when setup slack at the slow corner is
 # worse than this before repair and the total is worse than a hundred times
-# it, which no repair there recovers
-SETUP_STOP_PS ?= 150
+# it, which no repair there recovers. Global routing's wires read the way
+# compare paths up to about 170 ps worse than the tree's estimate did.
+SETUP_STOP_PS ?= 300
 
 # Routing
 ROUTE_BOTTOM_LAYER       ?= M2
 ROUTE_TOP_LAYER          ?= M7
 ROUTE_CLOCK_BOTTOM_LAYER ?= M4
-ROUTE_LAYER_ADJUSTMENTS  ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Horizontal layers keep more of their tracks for global routing: the power
+# straps already take much of M6, and the overflow at the top of the trace
+# bank row and in its channels was all horizontal while M7 stood at 3%
+ROUTE_LAYER_ADJUSTMENTS  ?= M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25
 ROUTE_END_ITERATION      ?= 64
 
 # Finishing

@@ -201,7 +201,7 @@ module next_fetch_predictor #(
     );
 
     // Clamp every trace domain output
-    localparam CLAMP_WIDTH = 158;
+    localparam CLAMP_WIDTH = 154;
 
     wire        hit_valid;
     wire        hit_two_blocks;
@@ -220,9 +220,7 @@ module next_fetch_predictor #(
     wire        trace_dropped;
     wire        trace_write;
 
-    // The hit length has no user outside the trace domain. The trace scan
-    // outputs leave through clamps of their own, so that a chain's output
-    // is held low while the trace domain is off.
+    // The hit length has no user outside the trace domain
     wire [1:0]  hit_length_unused;
 
     isolation_clamp #(
@@ -246,8 +244,7 @@ module next_fetch_predictor #(
             raw_sweep_done,
             raw_trace_built,
             raw_trace_dropped,
-            raw_trace_write,
-            raw_scan_out
+            raw_trace_write
         }),
         .data_out({
             hit_valid,
@@ -266,9 +263,21 @@ module next_fetch_predictor #(
             trace_sweep_done,
             trace_built,
             trace_dropped,
-            trace_write,
-            scan_trace_out
+            trace_write
         })
+    );
+
+    // Clamp the trace scan outputs, and hold them low outside test mode
+    // A chain can end on a flop without a reset, which would show an
+    // unknown value at the port in functional mode.
+    wire scan_clamp = clamp | ~test_mode;
+
+    isolation_clamp #(
+        .WIDTH(4)
+    ) u_isolation_clamp_scan (
+        .clamp(scan_clamp),
+        .data_in(raw_scan_out),
+        .data_out(scan_trace_out)
     );
 
     // Take redirects
@@ -510,7 +519,14 @@ module next_fetch_predictor #(
         .core_reset_active(core_reset)
     );
 
-    // Tie off the always-on scan outputs until the chains are stitched
-    assign scan_aon_out = 8'b0;
+    // Hold the always-on scan outputs low outside test mode
+    // Scan stitching joins each chain's last flop to its gate's data input.
+    isolation_clamp #(
+        .WIDTH(8)
+    ) u_scan_output_gate (
+        .clamp(~test_mode),
+        .data_in(8'b0),
+        .data_out(scan_aon_out)
+    );
 
 endmodule

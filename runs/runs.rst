@@ -46,3 +46,21 @@ the figure.
      - \-
      - \-
      - 53.9% (56.2% with taps), 54,975 instances
+   * - 04 placement faults and slew clean-up
+     - 52ff156 with the placement edits of 6e6377b
+     - placement, ideal clocks
+     - +0.9
+     - 0.0
+     - +14.0
+     - \-
+     - \-
+     - 56.2% with taps
+   * - 05 first scan, clock tree and global route
+     - 6e6377b
+     - global route, stopped on congestion (GRT-0116)
+     - +0.1 after the tree
+     - 0.0
+     - +15.0
+     - 70 after 30 iterations
+     - \-
+     - 53.9% (placement), 41,255 cells at synthesis

@@ -360,10 +360,9 @@ proc join_pin {iterm net} {
     $iterm connect $net
 }
 
-# Take the scan output port's driver from its tie-off and put it on the chain
-# Synthesis ties the always-on ports low through port buffers; the trace
-# ports are driven by isolation clamps of the netlist, whose data input is
-# tied low until the chain's last flop takes it here.
+# Put the chain's last flop on the data input of the gate that drives its
+# scan output port: an isolation clamp for the trace chains, a test-mode gate
+# for the always-on ones. The netlist ties those inputs low.
 proc drive_port {port_name source_net} {
     global block buffer_master
     set bterm [$block findBTerm $port_name]
@@ -386,11 +385,11 @@ proc drive_port {port_name source_net} {
         set driver $upstream_driver
         set port_net $upstream
     }
-    if {$driver ne "" && [string match u_isolation_clamp* [[$driver getInst] getName]]} {
-        set clamp [$driver getInst]
-        append story " <- [[$clamp getMaster] getName] [$clamp getName]"
-        join_pin [$clamp findITerm A] $source_net
-        return "$story; clamp data input rewired"
+    if {$driver ne "" && [regexp {^u_(isolation_clamp_scan|scan_output_gate)\.} [[$driver getInst] getName]]} {
+        set gate [$driver getInst]
+        append story " <- [[$gate getMaster] getName] [$gate getName]"
+        join_pin [$gate findITerm A] $source_net
+        return "$story; gate data input rewired"
     }
     if {$driver ne ""} {
         set inst [$driver getInst]
@@ -462,6 +461,9 @@ set file [open $reports/scan_stitch.log w]
 for {set i 0} {$i < $aon_chains} {incr i} {
     lassign [stitch [lindex $aon_plan $i] "scan_aon_in\[$i\]" aon_$i] end latches
     set story [drive_port "scan_aon_out\[$i\]" $end]
+    if {![string match "*u_scan_output_gate.*gate data input rewired" $story]} {
+        error "scan_aon_out\[$i\] is not driven by a test-mode gate: $story"
+    }
     puts $file "scan_aon_out\[$i\]: $story; lockup latches $latches"
 }
 for {set i 0} {$i < $trace_chains} {incr i} {
@@ -470,7 +472,7 @@ for {set i 0} {$i < $trace_chains} {incr i} {
 
     # The chain ends on the data input of the port's isolation clamp
     set story [drive_port "scan_trace_out\[$i\]" $end]
-    if {![string match "*clamp data input rewired" $story]} {
+    if {![string match "*u_isolation_clamp_scan.*gate data input rewired" $story]} {
         error "scan_trace_out\[$i\] is not driven by an isolation clamp: $story"
     }
     puts $file "scan_trace_out\[$i\]: $story"
@@ -510,7 +512,7 @@ connect_supplies
 
 # Trace every chain from its scan input to its scan output
 # The next element is the one scan pin or scan output port behind the net,
-# through buffers, inverters and the isolation clamps.
+# through buffers, inverters, the isolation clamps and the test-mode gates.
 proc next_scan_element {net} {
     set found {}
     set queue [list [list $net 0]]
@@ -538,7 +540,7 @@ proc next_scan_element {net} {
                 lappend found [list flop $inst $clamps]
             } elseif {$pin eq "D" && [string match DLL* $master]} {
                 lappend found [list latch $inst $clamps]
-            } elseif {[regexp {^(BUF|INV|HB)} $master] || ($pin eq "A" && [string match u_isolation_clamp* [$inst getName]])} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master] || ($pin eq "A" && [regexp {^u_(isolation_clamp|scan_output_gate)} [$inst getName]])} {
                 set through [expr {$clamps + [string match u_isolation_clamp* [$inst getName]]}]
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
