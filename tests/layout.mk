@@ -1,0 +1,72 @@
+# Layout checks
+
+# The checks read the database as it stands and never run the flow to refresh it
+LAYOUT_DB      ?= $(BUILD)/final.odb
+LAYOUT_SPEF    ?=
+LAYOUT_DIR     ?= build/own/layout
+LAYOUT_THREADS ?= 2
+
+# Limits of the targets table (Shaunavon next-fetch predictor, Targets and results)
+LAYOUT_UTILIZATION_TOLERANCE ?= 0.03
+LAYOUT_ASPECT_TOLERANCE      ?= 0.1
+LAYOUT_SLVT_SHARE            ?= 0.32
+LAYOUT_INSERTION_PS          ?= 350
+
+LAYOUT_CHECKS := outline slvt insertion
+LAYOUT_TARGETS := $(foreach check,$(LAYOUT_CHECKS),check-$(check) check-$(check)-fault)
+
+.PHONY: check-layout $(LAYOUT_TARGETS)
+
+$(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
+export LAYOUT_DB LAYOUT_SPEF LAYOUT_DIR LAYOUT_UTILIZATION_TOLERANCE LAYOUT_ASPECT_TOLERANCE LAYOUT_SLVT_SHARE \
+  LAYOUT_INSERTION_PS
+
+check-layout: check-outline check-slvt check-insertion
+
+# Run one check, keeping its log
+define layout_check
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "[check-$(1)] checking $(LAYOUT_DB), log in $(LAYOUT_DIR)/check_$(1).log"
+	@set -o pipefail; start=$$(date +%s); \
+	if env LAYOUT_FAULT= $(OPENROAD_RUN) tests/layout/check_$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/check_$(1).log; then \
+	  echo "[check-$(1)] passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -q "^FAIL " $(LAYOUT_DIR)/check_$(1).log || echo "FAIL $(1): the check did not finish"; \
+	  echo "[check-$(1)] failed in $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+endef
+
+# Run one check on a planted fault, which must fail on the lines given
+define layout_fault
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "[check-$(1)-fault] checking $(LAYOUT_DB) with the fault in $(2)"
+	@set -f; start=$$(date +%s); \
+	if env LAYOUT_FAULT=$(2) $(OPENROAD_RUN) tests/layout/check_$(1).tcl > $(LAYOUT_DIR)/check_$(1)_fault.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/check_$(1)_fault.log; \
+	  echo "[check-$(1)-fault] the check passed a faulty design"; exit 1; \
+	fi; \
+	grep "^FAIL" $(LAYOUT_DIR)/check_$(1)_fault.log; \
+	for pattern in $(3); do \
+	  grep -q "^FAIL $$pattern" $(LAYOUT_DIR)/check_$(1)_fault.log || \
+	    { echo "[check-$(1)-fault] no failure matching '$$pattern', so not on the planted fault"; exit 1; }; \
+	done; \
+	echo "[check-$(1)-fault] the check caught the planted fault in $$(( $$(date +%s) - start )) s"
+endef
+
+check-outline:
+	$(call layout_check,outline)
+
+check-outline-fault:
+	$(call layout_fault,outline,tests/layout/faults/stretched_outline.tcl,outline:.*not.one.box aspect: utilization:)
+
+check-slvt:
+	$(call layout_check,slvt)
+
+check-slvt-fault:
+	$(call layout_fault,slvt,tests/layout/faults/slvt_swap.tcl,slvt:)
+
+check-insertion:
+	$(call layout_check,insertion)
+
+check-insertion-fault:
+	$(call layout_fault,insertion,tests/layout/faults/broken_clock.tcl,clock_pins:.*1.with.no.clock insertion:.*.srams.)
