@@ -557,3 +557,15 @@ Signals route on M1 to M7; M8 and M9 carry power only. One clock tree from
 ``core_clk`` at the north edge serves both regions, with the trace subtree
 behind the domain's clock gate on the boundary and an insertion delay of at
 most 350 ps at the slow corner to every sink, SRAM clock pins included.
+
+The tree is built from SLVT buffers (BUFx4, BUFx8 and BUFx12), which no
+other repair may use. The clock port and the trace clock gate each drive a
+BUFx12 placed at their pins, and the gate is fed by a buffer of its own
+from the port, so that the gated branch starts one level below the root.
+The SRAM clock pins are taken off the tree while it is built, because the
+tree builder would give the macros a tree of their own, clocked well before
+the registers; each then gets a leaf buffer fed from the nearest register
+leaf's parent. Delay buffers at the earlier root balance the gated branch
+against the always-on tree. The latency of a sink is the mean of its early
+and late arrivals, as sign-off takes it; the late arrival carries the 5%
+derate on top.

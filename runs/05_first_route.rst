@@ -1,7 +1,7 @@
 Run 05: first pass through scan, clock tree and global routing
 ==============================================================
 
-``make route`` at commit 6e6377b, eight threads: the fallback banks upright
+``make route`` at commit 9301a78, eight threads: the fallback banks upright
 in the north-west corner, SLVT clock buffers, then scan stitching, the clock
 tree with its repair, and routing. The run stopped in global routing.
 

@@ -47,7 +47,7 @@ the figure.
      - \-
      - 53.9% (56.2% with taps), 54,975 instances
    * - 04 placement faults and slew clean-up
-     - 52ff156 with the placement edits of 6e6377b
+     - 52ff156 with the placement edits of 9301a78
      - placement, ideal clocks
      - +0.9
      - 0.0
@@ -56,7 +56,7 @@ the figure.
      - \-
      - 56.2% with taps
    * - 05 first scan, clock tree and global route
-     - 6e6377b
+     - 9301a78
      - global route, stopped on congestion (GRT-0116)
      - +0.1 after the tree
      - 0.0

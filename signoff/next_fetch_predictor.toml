@@ -45,12 +45,43 @@ scheme = "synchroniser"
 from = ["power_good"]
 reason = "the power controller's power-good level, asynchronous to both clocks"
 
+# Register access handshake between ahb_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_synchronizer.second_stage"]
+reason = "the synchronized core reset, which the AHB bridge takes through its own synchronizer to answer ERROR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_write_data"]
+reason = "held by the bridge from before it raises the request until the acknowledge returns, and used by the register file only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_read_data", "response_error"]
+reason = "held by the register file from before it raises the acknowledge until the request falls, and used by the bridge only after its acknowledge synchronizer"
+
 # Scan chains, stitched after placement
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_aon_in*", "scan_aon_out*", "scan_trace_in*", "scan_trace_out*"]
 stage = "layout"
 reason = "the scan chains and their port buffers are stitched into the placed design"
+
+[[allow]]
+what = "constant_output"
+names = ["fetch_start_address[0]", "fetch_target0[0]", "fetch_target1[0]"]
+reason = "instructions are 2 or 4 bytes long, so bit 0 of every fetch address is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["redirect_address[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "redirect targets are halfword aligned, registers are 32-bit words, and NONSEQ and SEQ transfers are taken alike"
 
 [[allow]]
 what = "latch"
