@@ -14,57 +14,86 @@ The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
 design. The design review table is in `doc/design_review.rst`.
 
+## RTL freeze
+
+The RTL is frozen at commit `d8cfe37`. The outline is fixed with it: a die
+of 263.52 x 133.92 um around a core of 259.2 x 129.6 um (2.0:1), at 53.9%
+utilization by the synthesized cells and the macros. A later RTL change
+must name the report, review finding or failing test that calls for it in
+its commit message.
+
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`, at commit
-`52ff156` unless a row says otherwise. The design is **not signed off**: the
-flow ends at placement, and every check that needs the routed database
-stands open in `signoff/pending`.
+Figures come from the runs named in `runs/runs.rst`, at commit `d8cfe37`
+unless a row says otherwise. The design is **not signed off**:
+`signoff/pending` lists every check that fails, with its figure.
+Figures that rest on the SRAM models (timing, power and drop) are
+estimates, because the fakeram macros have abstract views and no power
+model.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 2.0 cycles per trace | 2.0 | bench `test=workload` under `signoff` |
 | Redirect to prediction | at most 6 cycles | 4 | bench `test=redirect,paths` |
-| Trace predictions after power-good | at most 300 cycles | 278 (program loop of 5 taken branches) | bench `test=power_cycle` |
-| Size | about 50,000 instances (estimate) | 41,930 cells at synthesis, 54,975 instances placed (taps included) | runs 01 and 03 |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | at least -56 ps at placement, 0 at sign-off | +0.9 ps at placement, ideal clocks | run 03 |
-| Hold slack, FF | 0 at sign-off | +14.0 ps at placement, ideal clocks | run 03 |
-| Outline | about 2:1 at 54% | 259.2 x 129.6 um core, 53.9% | run 03 |
-| SLVT share | at most 32% of cells | 0% | run 03 |
-| Core clock insertion delay | at most 350 ps | not measured: no clock tree yet | \- |
+| Trace predictions after power-good | at most 300 cycles | 278 in RTL and in the four-state netlist run | bench `test=power_cycle`, `make check-power-cycle` |
+| Size | about 50,000 instances (estimate) | 41,255 cells at synthesis | run 06 |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -29.8 ps after repair at global route (eight FTQ head registers behind `fetch_ready`); no routed figure yet | run 06 |
+| Hold slack, FF | 0 | +15.0 ps after repair at global route | run 06 |
+| Outline | about 2:1 at 54% | 259.2 x 129.6 um core, 2.000:1; 53.9% with the synthesized cells, 55.9% after the tree with repair buffers and taps | `make check-floorplan`, `make check-outline LAYOUT_DB=build/flow/cts.odb` |
+| SLVT share | at most 32% of cells | 0.9% after the clock tree (clock buffers) | `make check-slvt LAYOUT_DB=build/flow/cts.odb` |
+| Core clock insertion delay | at most 350 ps | 330.9 ps after the tree, every sink of `core_clk` with the SRAM clock pins, placement wires; `make check-insertion` needs routed wires and has not run on a routed database | run 06, the tree stage's report |
 | Static IR drop at peak | at most 2.4% per rail | not measured: no routed database yet | \- |
 | Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff --only coverage` |
 
-Closed: the specification and review, the RTL and testbench (all twelve
-runs pass), mutants and coverage, and placement at 900 MHz. Open: scan
-stitching, the clock tree, routing, the GDS and hand-off views, and every
-sign-off check that needs them (listed in `signoff/pending`).
+The flow runs through scan stitching, the clock tree and global routing at
+900 MHz; detailed routing had not converged by the end of run 06, so there
+is no routed database, GDS or hand-off view yet, and `make signoff` stops
+there. Of the sign-off checks that read only the netlist, equivalence,
+structure, crossings and gate-level simulation pass on the netlist after
+the clock tree, and the rtl check stands open (`signoff/pending`). The
+project's own power-cycle and scan-shift simulations pass on that netlist,
+and the outline and SLVT checks on that database.
 
 ## Building and testing
 
 Required tools, all on the project's machine image: `signoff` (the sign-off
 command, version 1.6d; only its SIGNOFF PASS counts as signed off), Yosys
-0.69 with read_slang, OpenROAD with OpenSTA, Verilator 5, Icarus Verilog,
-KLayout, GNU make, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME/platforms/asap7`.
+0.69 with read_slang, OpenROAD with OpenSTA, Verilator 5, Icarus Verilog
+13, KLayout, GNU make, Python 3, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 The test command is
 
     make ci
 
-which runs the lock, design, testbench and mutant checks of `signoff`, the
-flow through global placement with its constraint, macro and supply checks,
-`signoff run --early` on the placed database, and the floorplan and scan
-check (and that check once on a planted fault). `.ci/run` calls it.
+which runs the lock, design, testbench, mutant and coverage checks of
+`signoff`, the flow through placement with its constraint, macro and
+supply checks, `signoff run --early` on the placed database, and the
+floorplan and scan check (and that check once on a planted fault).
+`.ci/run` calls it.
 
 | Command | What it builds |
 |---|---|
 | `make synth` | synthesized netlist, `build/flow/synth.v` |
 | `make floorplan`, `make pdn` | floorplan and power grid databases |
 | `make place` | placed database with timing repair, reports and picture |
+| `make scan`, `make cts`, `make route` | stitched, clock tree and routed databases |
+| `make finish`, `make views` | filled database and GDS; LEF, Liberty per corner, netlist, SPEF, SDC in `build/views` |
 | `make bench` | the testbench runs under `signoff` |
-| `make signoff` | every stage to GDS, then the whole `signoff` run |
+| `make signoff` | every stage to the views, the whole `signoff` run, then the project's own checks |
 
 Each stage saves its database under `build/flow/` and reruns only when the
 content of its inputs changes. Results and records of runs are in `runs/`.
+
+The project's own checks cover what `signoff` does not measure, and each
+has a `-fault` twin that must fail on a planted fault: `check-floorplan`
+(utilization, keep-outs, pin sides, macro orientation, scan chains, routing
+layers), `check-outline`, `check-slvt`, `check-insertion` (every sink of
+`core_clk` at the slow corner, SRAM clock pins included),
+`check-control-x` (four-state RTL, no unknown control output after
+reset), `check-power-cycle` (the bench's power cycle on the final netlist
+in Icarus, with the trace domain unknown while off) and `check-scan-shift`
+(every chain, trace domain on and off). `make check-bumps` holds the power
+sources in `signoff/next_fetch_predictor.bumps.toml` to the bumps that the
+power grid stage placed; `make bumps` writes that file.
