@@ -77,3 +77,15 @@ A second detailed route of the same tree database runs beside it, on four
 threads, with the lower layers kept freer (M2 0.35, M3 and M4 0.25, M6 0.2)
 and M5 and M7 opened (0.15 and 0), accepting up to 100 units of global
 overflow.
+
+Layout picture
+--------------
+
+``runs/place.png`` is this run's placement. The trace region's band above
+the bank row and the way channels are packed, while the always-on area,
+the west strip's south half and the east half of the north band, is mostly
+empty: the trace logic (2,491 um2 at synthesis) has only about 5,950 um2 of
+rows outside the banks and their halos, and the always-on logic (2,951 um2)
+has about 11,000. A taller trace region, with a lower north band, would
+give the router's hot spots room; the always-on logic needs little of the
+band.

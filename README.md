@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Placed design](runs/place.png)
+![Placed design of run 06, supply meshes hidden](runs/place.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
