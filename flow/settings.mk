@@ -57,3 +57,7 @@ PLACE_BINS       ?= 128
 TAP_DISTANCE     ?= 25
 SETUP_MARGIN_PS  ?= 0
 HOLD_MARGIN_PS   ?= 15
+
+# Finishing: fill of every Vt in the design, since the filler placer needs a
+# filler of each implant that the rows hold (DPL-0050 without them)
+FILL_CELLS ?= $(foreach tag,$(VT_TAGS) $(CLOCK_TAG),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

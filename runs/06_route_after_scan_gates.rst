@@ -1,10 +1,11 @@
 Run 06: the scan-gated RTL through the clock tree and into detailed routing
 ==========================================================================
 
-``make route`` at commit d8cfe37, eight threads, with the scan outputs held
-low outside test mode, more of the horizontal layers kept for global
-routing, and the setup stop before repair at 300 ps. The run reached
-detailed routing, which had not converged when this record was written.
+``make route`` and ``make finish`` at commit d8cfe37, eight threads, with
+the scan outputs held low outside test mode, more of the horizontal layers
+kept for global routing, and the setup stop before repair at 300 ps. The
+run routed with no marker left, filled and streamed the GDS. Setup misses
+by 89.4 ps at the slow corner with extracted wires.
 
 Placement
 ---------
@@ -61,22 +62,54 @@ endpoints left, all FTQ head registers behind ``fetch_ready``
 Detailed routing
 ----------------
 
-The detailed router's markers fell slowly (``route.log``)::
+The detailed router's markers fell slowly at first, then to none in 18
+iterations (``route.log``)::
 
-    iteration 0    26,205
-    iteration 1     8,233
-    iteration 2     7,612
+    iteration   0      1      2      3    4    5    6    7    8    9   10  ...  15  16  17  18
+    markers  26,205  8,233  7,612  1,551  800  523  432  356  248  211   74  ...  34   2   2   0
 
 Most of them are end-of-line keep-out and shorts on M2 and M4 (1,791 and
 1,073 end-of-line markers after iteration 2). Global routing had kept only
 15% of M2 and M4 and 10% of M6 in reserve, so it packed the lower
 horizontal layers while M7 carried under 2% of the wire. Each iteration
-takes 15 to 20 minutes on eight threads at about 22 GB.
+took 15 to 20 minutes on eight threads at about 22 GB until the count
+fell, and the routing stage took 10,803 s in all: 561,737 um of signal wire
+and 617,387 vias.
 
-A second detailed route of the same tree database runs beside it, on four
-threads, with the lower layers kept freer (M2 0.35, M3 and M4 0.25, M6 0.2)
-and M5 and M7 opened (0.15 and 0), accepting up to 100 units of global
-overflow.
+A second detailed route of the same tree database was started beside it,
+on four threads, with the lower layers kept freer (M2 0.35, M3 and M4 0.25,
+M6 0.2) and M5 and M7 opened (0.15 and 0). It was stopped during its pin
+access when the first run's markers fell to 1,551 in iteration 3.
+
+Timing with extracted wires
+---------------------------
+
+After detailed routing, with the platform's extraction rules
+(``route_timing.txt``)::
+
+    detailed route, extracted
+      slow  setup WNS    -89.4 ps  TNS    -4705.7 ps
+      slow  hold  WNS     31.5 ps  TNS        0.0 ps
+      fast  setup WNS    158.8 ps  TNS        0.0 ps
+      fast  hold  WNS      4.8 ps  TNS        0.0 ps
+
+Setup lost 50 ps from the global-route estimate. Two groups of paths miss
+(``route_setup_paths.txt``): ``fetch_ready`` and the FTQ's pop into the
+head registers (-89.4 ps), and the way compare of the access cycle, from
+``select.start_tag`` and ``parity_q`` across the bank row to
+``hit_next_history`` and ``hit_next_low`` (-80.9 ps). Both need either a
+shorter path in the RTL or a floorplan that brings the logic closer: the
+pop of the queue fans out to every head register, and the compare inputs
+travel the 198 um of the bank row.
+
+Finishing
+---------
+
+``make finish`` stopped first on ``DPL-0050`` (no filler of the LVT
+implant), since the fill list held only RVT cells; with a filler of each
+Vt it placed 395,948 fill cells (103,820 in PD_TRACE), connected
+every supply pin by domain and wrote the GDS, whose 446,690 instances equal
+the database's (``finish_supplies.txt``, ``finish_gds.txt``).
 
 Layout picture
 --------------

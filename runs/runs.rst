@@ -64,12 +64,12 @@ the figure.
      - 70 after 30 iterations
      - \-
      - 53.9% (placement), 41,255 cells at synthesis
-   * - 06 scan-gated RTL into detailed routing
+   * - 06 scan-gated RTL to GDS
      - d8cfe37
-     - detailed route, not converged (iteration 3 of 64 running)
-     - -29.8 after repair at global route
-     - -0.14
-     - +15.0
+     - detailed route and GDS
+     - -89.4 extracted
+     - -4.71
+     - +4.8
      - 0
-     - 7,612 router markers after iteration 2
+     - 0 router markers
      - 55.9% after the tree (cells, taps, macros), 41,255 cells at synthesis

@@ -37,8 +37,8 @@ model.
 | Redirect to prediction | at most 6 cycles | 4 | bench `test=redirect,paths` |
 | Trace predictions after power-good | at most 300 cycles | 278 in RTL and in the four-state netlist run | bench `test=power_cycle`, `make check-power-cycle` |
 | Size | about 50,000 instances (estimate) | 41,255 cells at synthesis | run 06 |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -29.8 ps after repair at global route (eight FTQ head registers behind `fetch_ready`); no routed figure yet | run 06 |
-| Hold slack, FF | 0 | +15.0 ps after repair at global route | run 06 |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -89.4 ps after routing, TNS -4.71 ns (FTQ head registers behind `fetch_ready`, and the way compare across the bank row) | run 06, the flow's extraction |
+| Hold slack, FF | 0 | +4.8 ps after routing | run 06, the flow's extraction |
 | Outline | about 2:1 at 54% | 259.2 x 129.6 um core, 2.000:1; 53.9% with the synthesized cells, 55.9% after the tree with repair buffers and taps | `make check-floorplan`, `make check-outline LAYOUT_DB=build/flow/cts.odb` |
 | SLVT share | at most 32% of cells | 0.9% after the clock tree (clock buffers) | `make check-slvt LAYOUT_DB=build/flow/cts.odb` |
 | Core clock insertion delay | at most 350 ps | 330.9 ps after the tree, every sink of `core_clk` with the SRAM clock pins, placement wires; `make check-insertion` needs routed wires and has not run on a routed database | run 06, the tree stage's report |
@@ -46,12 +46,11 @@ model.
 | Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff --only coverage` |
 
-The flow runs through scan stitching, the clock tree and global routing at
-900 MHz; detailed routing had not converged by the end of run 06, so there
-is no routed database, GDS or hand-off view yet, and `make signoff` stops
-there. Of the sign-off checks that read only the netlist, equivalence,
-structure, crossings and gate-level simulation pass on the netlist after
-the clock tree, and the rtl check stands open (`signoff/pending`). The
+The flow runs from RTL to a routed, filled database and its GDS (run 06):
+no router marker is left, and setup misses by 89.4 ps at the slow corner.
+Of the sign-off checks that read only the netlist, equivalence, structure,
+crossings and gate-level simulation pass on the netlist after the clock
+tree, and the rtl check stands open (`signoff/pending`). The
 project's own power-cycle and scan-shift simulations pass on that netlist,
 and the outline and SLVT checks on that database.
 
