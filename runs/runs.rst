@@ -73,3 +73,12 @@ the figure.
      - 0
      - 0 router markers
      - 55.9% after the tree (cells, taps, macros), 41,255 cells at synthesis
+   * - 07 first whole sign-off run
+     - 182e051 (database of run 06)
+     - sign-off, every mode and corner
+     - -85.9 (func_on, SS)
+     - -4.6
+     - met
+     - \-
+     - running at the time of writing
+     - 56.1% (cells, taps, macros)

@@ -39,20 +39,24 @@ model.
 | Size | about 50,000 instances (estimate) | 41,255 cells at synthesis | run 06 |
 | Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -89.4 ps after routing, TNS -4.71 ns (FTQ head registers behind `fetch_ready`, and the way compare across the bank row) | run 06, the flow's extraction |
 | Hold slack, FF | 0 | +4.8 ps after routing | run 06, the flow's extraction |
-| Outline | about 2:1 at 54% | 259.2 x 129.6 um core, 2.000:1; 53.9% with the synthesized cells, 55.9% after the tree with repair buffers and taps | `make check-floorplan`, `make check-outline LAYOUT_DB=build/flow/cts.odb` |
-| SLVT share | at most 32% of cells | 0.9% after the clock tree (clock buffers) | `make check-slvt LAYOUT_DB=build/flow/cts.odb` |
-| Core clock insertion delay | at most 350 ps | 330.9 ps after the tree, every sink of `core_clk` with the SRAM clock pins, placement wires; `make check-insertion` needs routed wires and has not run on a routed database | run 06, the tree stage's report |
-| Static IR drop at peak | at most 2.4% per rail | not measured: no routed database yet | \- |
+| Outline | about 2:1 at 54% | 259.2 x 129.6 um core, 2.000:1; 53.9% with the synthesized cells, 56.1% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline` (run 06) |
+| SLVT share | at most 32% of cells | 0.8% of functional cells (387 clock buffers of 45,831) | `make check-slvt` (run 06) |
+| Core clock insertion delay | at most 350 ps | 328.2 ps to the worst of 5,838 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival with the derate 352.8 ps) | `make check-insertion` (run 06) |
+| Static IR drop at peak | at most 2.4% per rail | VSS 2.59% (over), VDD and VDD_TRACE within; an estimate, the SRAMs have no power model | `signoff` whole run on run 06 |
 | Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff --only coverage` |
 
-The flow runs from RTL to a routed, filled database and its GDS (run 06):
-no router marker is left, and setup misses by 89.4 ps at the slow corner.
-Of the sign-off checks that read only the netlist, equivalence, structure,
-crossings and gate-level simulation pass on the netlist after the clock
-tree, and the rtl check stands open (`signoff/pending`). The
-project's own power-cycle and scan-shift simulations pass on that netlist,
-and the outline and SLVT checks on that database.
+The flow runs from RTL to a routed, filled database, its GDS and the
+hand-off views (run 06), with no router marker left. The whole `signoff`
+run on it passes the lock, design, bench, coverage, gate-level simulation,
+size, equivalence, structure, crossing, placement, macro, grid, antenna,
+power, LVS, corner, parasitics, clock, constraint and exception checks.
+It fails setup by 85.9 ps at the slow corner, the slew limit on 726 pins,
+a shift-mode feedthrough, the budget of the scan inputs in the functional
+modes, IR drop on VSS and the rtl comparison; DRC and routing were still
+running when this README was written. Every miss stands in
+`signoff/pending` with its figure. The project's own checks all pass on
+run 06, each also failing on its planted fault.
 
 ## Building and testing
 
