@@ -31,8 +31,6 @@ ROUTE_LAYER_ADJUSTMENTS  ?= M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25
 ROUTE_END_ITERATION      ?= 64
 
 # Finishing
-# Fill without decap cells, which can break spacing to the routed wires
-FILL_CELLS       ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 GDS_EMPTY_MACROS ?= fakeram.*
 
 # Views
@@ -56,7 +54,7 @@ export FILL_CELLS GDS_EMPTY_MACROS VIEWS_DIR FLOW_HOME KLAYOUT
 .PHONY: scan cts route finish views
 
 # Scan chains
-SCAN_INPUTS := $(BUILD)/place.odb $(SDC_FILE) $(FLOW_SCRIPTS)/scan_stitch.tcl $(COMMON_TCL) flow/backend.mk
+SCAN_INPUTS := $(BUILD)/place.odb $(SDC_FILE) $(FLOW_SCRIPTS)/scan_stitch.tcl $(COMMON_TCL)
 
 $(STAMPS)/scan.hash: $(BUILD)/place.odb FORCE
 	$(call stamp,scan $(SCAN_SETTINGS),$(SCAN_INPUTS))
@@ -67,7 +65,7 @@ $(BUILD)/scan.odb: $(STAMPS)/scan.hash
 scan: $(BUILD)/scan.odb
 
 # Clock tree
-CTS_INPUTS := $(BUILD)/scan.odb $(SDC_FILE) $(FLOW_SCRIPTS)/cts.tcl $(COMMON_TCL) flow/backend.mk
+CTS_INPUTS := $(BUILD)/scan.odb $(SDC_FILE) $(FLOW_SCRIPTS)/cts.tcl $(COMMON_TCL)
 
 $(STAMPS)/cts.hash: $(BUILD)/scan.odb FORCE
 	$(call stamp,cts $(CTS_SETTINGS),$(CTS_INPUTS))
@@ -78,7 +76,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.hash
 cts: $(BUILD)/cts.odb
 
 # Routing
-ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/route.tcl $(COMMON_TCL) flow/backend.mk
+ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC_FILE) $(FLOW_SCRIPTS)/route.tcl $(COMMON_TCL)
 
 $(STAMPS)/route.hash: $(BUILD)/cts.odb FORCE
 	$(call stamp,route $(ROUTE_SETTINGS),$(ROUTE_INPUTS))
@@ -89,7 +87,7 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 route: $(BUILD)/route.odb
 
 # Fill, supplies and the stream
-FINISH_INPUTS := $(BUILD)/route.odb $(SDC_FILE) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL) flow/backend.mk
+FINISH_INPUTS := $(BUILD)/route.odb $(SDC_FILE) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL)
 
 $(STAMPS)/finish.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,finish $(FINISH_SETTINGS),$(FINISH_INPUTS))
@@ -100,7 +98,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(STAMPS)/finish.has
 finish: $(BUILD)/final.gds
 
 # Hand-off views, each timing corner in a session of its own
-VIEWS_INPUTS := $(BUILD)/final.odb $(BUILD)/final.gds $(SDC_FILE) $(FLOW_SCRIPTS)/views.tcl $(COMMON_TCL) flow/backend.mk
+VIEWS_INPUTS := $(BUILD)/final.odb $(BUILD)/final.gds $(SDC_FILE) $(FLOW_SCRIPTS)/views.tcl $(COMMON_TCL)
 
 $(STAMPS)/views.hash: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
 	$(call stamp,views $(VIEWS_SETTINGS),$(VIEWS_INPUTS))

@@ -59,5 +59,6 @@ SETUP_MARGIN_PS  ?= 0
 HOLD_MARGIN_PS   ?= 15
 
 # Finishing: fill of every Vt in the design, since the filler placer needs a
-# filler of each implant that the rows hold (DPL-0050 without them)
+# filler of each implant that the rows hold (DPL-0050 without them), and no
+# decap cells, which can break spacing to the routed wires
 FILL_CELLS ?= $(foreach tag,$(VT_TAGS) $(CLOCK_TAG),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
