@@ -8,12 +8,12 @@ and their ``-fault`` twins) on the same database and its hand-off netlist.
 Checks that pass
 ----------------
 
-lock, design, bench (16 items), coverage, gatesim (24 items, synthesized
-and final netlists), size (37,933 of the 100,000 cells planned), structure,
-equiv, crossings, placement, macros, grid, antenna (the kit has no antenna
-rules), power, LVS (the kit has no LVS deck, so the GDS's metal and vias
-were traced to the cells' pins), corners, parasitics, clocks, constrained
-and exceptions.
+lock, design, bench (16 items), coverage, mutants, goals, gatesim (24
+items, synthesized and final netlists), size (37,933 of the 100,000 cells
+planned), structure, equiv, crossings, placement, macros, grid, antenna
+(the kit has no antenna rules), power, LVS (the kit has no LVS deck, so the
+GDS's metal and vias were traced to the cells' pins), corners, parasitics,
+clocks, constrained, exceptions and routing.
 
 Misses
 ------
@@ -33,9 +33,17 @@ ir                       VSS 2.59% against 2.4% (18.1 mV), VDD and
                          VDD_TRACE within
 rtl                      146 differences in random runs from random start
                          states (fill engine's way_index_q)
+drc                      207 markers: M6.W.2 (181), V7.M7.EN.1 (26)
 =======================  ===================================================
 
-DRC and the routing check were still running when this record was written.
+The routing check passes (no marker, open or short), the mutants and the
+goals pass. DRC finds 207 markers of two rules that stock blocks do not
+show: 181 of the M6 maximum vertical width (640 nm), the first at
+(188.2, 86.96) um over the top of the trace bank row, and 26 of the V7
+enclosure by M7. Their source is not yet traced. Power at the peak
+workload is 80.6 mW, of which 62.6 mW is the SRAMs' stated estimate;
+clock latency 266 ps and skew 100 ps. ``runs/signoff.csv`` holds the
+recorded figures.
 
 Own checks
 ----------
@@ -58,6 +66,11 @@ check-power-cycle         final netlist: resume 278 cycles, no unknown
 check-scan-shift          12 chains shift with the trace domain on and off
 check-bumps               the committed power sources equal the build's
 ========================  ==================================================
+
+The first run of ``check-scan-shift-fault`` on this netlist did not catch
+its planted fault: the fault still held open the clamp of bit 1 of the
+main clamp bank, which carried a scan output before the scan outputs got
+clamps of their own (commit d8cfe37). The fault now names the scan clamp.
 
 Next steps
 ----------

@@ -78,7 +78,7 @@ the figure.
      - sign-off, every mode and corner
      - -85.9 (func_on, SS)
      - -4.6
-     - met
+     - +4.8 (FF)
      - \-
-     - running at the time of writing
+     - 207 DRC markers
      - 56.1% (cells, taps, macros)

@@ -385,7 +385,7 @@ def write_fault(arguments):
     modules = read_netlist(arguments.netlist)
     top = top_module(modules, arguments.design)
     if arguments.open_clamp is not None:
-        name = f"u_isolation_clamp.bit_clamp[{arguments.open_clamp}].u_cell"
+        name = f"{arguments.clamp_instance}.bit_clamp[{arguments.open_clamp}].u_cell"
         target = [instance for instance in top.instances if instance.name == name]
         pin = "B"
         value = "1'b1"
@@ -424,6 +424,7 @@ def main():
     parser.add_argument("--output")
     parser.add_argument("--report", default="build/flow/reports/scan_chains.txt")
     parser.add_argument("--open-clamp", type=int)
+    parser.add_argument("--clamp-instance", default="u_isolation_clamp")
     parser.add_argument("--cut-chain")
     arguments = parser.parse_args()
     {"power": write_power, "chains": write_chains, "fault": write_fault}[arguments.action](arguments)

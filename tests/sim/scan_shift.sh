@@ -48,7 +48,7 @@ run_shift() {
 # Plant two faults in turn: a trace chain's output clamp held open, and an
 # always-on chain cut in its middle
 if [ "$mode" = fault ]; then
-    python3 tests/sim/netlist.py fault "$netlist" --open-clamp 1 --output "$work/open_clamp.v" ||
+    python3 tests/sim/netlist.py fault "$netlist" --open-clamp 1 --clamp-instance u_isolation_clamp_scan --output "$work/open_clamp.v" ||
         fail "the open clamp was not planted"
     run_shift "$work/open_clamp.v" "$work/open_clamp" &&
         fail "the check passed a netlist whose scan_trace_out[1] clamp is held open"

@@ -37,8 +37,8 @@ model.
 | Redirect to prediction | at most 6 cycles | 4 | bench `test=redirect,paths` |
 | Trace predictions after power-good | at most 300 cycles | 278 in RTL and in the four-state netlist run | bench `test=power_cycle`, `make check-power-cycle` |
 | Size | about 50,000 instances (estimate) | 41,255 cells at synthesis | run 06 |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -89.4 ps after routing, TNS -4.71 ns (FTQ head registers behind `fetch_ready`, and the way compare across the bank row) | run 06, the flow's extraction |
-| Hold slack, FF | 0 | +4.8 ps after routing | run 06, the flow's extraction |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -85.9 ps in func_on and func_iso (FTQ head registers behind `fetch_ready`, and the way compare across the bank row); -258 ps in shift (a feedthrough from power_isolate) | run 06, `signoff` whole run (run 07) |
+| Hold slack, FF | 0 | +4.8 ps | run 06, `signoff` whole run (run 07) |
 | Outline | about 2:1 at 54% | 259.2 x 129.6 um core, 2.000:1; 53.9% with the synthesized cells, 56.1% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline` (run 06) |
 | SLVT share | at most 32% of cells | 0.8% of functional cells (387 clock buffers of 45,831) | `make check-slvt` (run 06) |
 | Core clock insertion delay | at most 350 ps | 328.2 ps to the worst of 5,838 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival with the derate 352.8 ps) | `make check-insertion` (run 06) |
@@ -50,13 +50,15 @@ The flow runs from RTL to a routed, filled database, its GDS and the
 hand-off views (run 06), with no router marker left. The whole `signoff`
 run on it passes the lock, design, bench, coverage, gate-level simulation,
 size, equivalence, structure, crossing, placement, macro, grid, antenna,
-power, LVS, corner, parasitics, clock, constraint and exception checks.
-It fails setup by 85.9 ps at the slow corner, the slew limit on 726 pins,
-a shift-mode feedthrough, the budget of the scan inputs in the functional
-modes, IR drop on VSS and the rtl comparison; DRC and routing were still
-running when this README was written. Every miss stands in
-`signoff/pending` with its figure. The project's own checks all pass on
-run 06, each also failing on its planted fault.
+power, LVS, corner, parasitics, clock, constraint, exception, routing,
+mutant and goal checks. It fails setup by 85.9 ps at the slow corner, the
+slew limit on 726 pins, a shift-mode feedthrough, the budget of the scan
+inputs in the functional modes, IR drop on VSS, 207 DRC markers of two M6
+and V7 rules, and the rtl comparison. Every miss stands in
+`signoff/pending` with its figure, and the run's figures are in
+`runs/signoff.csv`. The project's own checks all pass on run 06, each also
+failing on its planted fault. Power at the peak workload is 80.6 mW, 62.6
+mW of it the SRAMs' stated estimate.
 
 ## Building and testing
 
