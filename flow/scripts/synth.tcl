@@ -31,7 +31,10 @@ hierarchy -check -top $design
 setattr -mod -set keep_hierarchy 1 $trace_module
 
 # Run the coarse steps with the units still apart
-synth -top $design -run :fine
+# Keep the queues' read pointers out of their read ports. A pointer merged into
+# a port comes back from memory_map as a second copy of its register, and from
+# a random start state the copy and the RTL's one register differ.
+synth -top $design -run :fine -nordff
 design -save coarse
 
 # Write the ABC constraints
