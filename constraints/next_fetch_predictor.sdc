@@ -61,10 +61,13 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set ahb_edge [at_mean_arrival ahb_clk]
 
-# Give every port half the tester period in shift
+# Give every port half the tester period in shift, but power_isolate a fifth
+# The tester holds power_isolate through the shift, and it passes through the
+# scan clamps to scan_trace_out, so half the period each way would leave the
+# clamps no time.
 set redirect_input [expr {$shifting ? $core_period / 2.0 : 580}]
 set retire_input [expr {$shifting ? $core_period / 2.0 : 560}]
-set isolate_input [expr {$shifting ? $core_period / 2.0 : 555}]
+set isolate_input [expr {$shifting ? $core_period / 5.0 : 555}]
 set fetch_output [expr {$shifting ? $core_period / 2.0 : 420}]
 set ahb_share [expr {$shifting ? 0.50 : 0.45}]
 

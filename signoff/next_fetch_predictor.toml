@@ -95,8 +95,24 @@ workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
-# Scan shift at 100 MHz: every port gets half the tester period each way,
-# since the specification gives no budget in that mode
+# Scan ports in the functional modes, where scan_enable holds them off the
+# flops: half the core clock period each way, as in the SDC
+[[timing.port]]
+name = "scan_*"
+modes = ["func_on", "func_iso"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# The tester sets power_isolate before the chains shift and holds it through
+# the shift, and it reaches scan_trace_out through the scan clamps, so it
+# takes a fifth of the tester period rather than half
+[[timing.port]]
+name = "power_isolate"
+modes = ["shift"]
+input_pct = [0, 20]
+
+# Scan shift at 100 MHz: every other port gets half the tester period each
+# way, since the specification gives no budget in that mode
 [[timing.port]]
 name = "*"
 modes = ["shift"]
