@@ -29,8 +29,8 @@ lassign [connect_supplies] trace_cells aon_cells
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name PD_TRACE -region PD_TRACE -power VDD_TRACE -ground VSS
 
-# Build the same grid in each domain: rails, M5 and M6 straps, and an M8/M9
-# mesh. Only the always-on grid makes pins, so that the power-grid check of
+# Build the same grid in each domain: rails, M5, M6 and M7 straps, and an
+# M8/M9 mesh. Only the always-on grid makes pins, so that the power-grid check of
 # VSS reaches the trace domain's ground through the joins below. The trace
 # mesh's M9 straps are shifted onto the always-on mesh's tracks, because
 # pdngen counts offsets from each domain's own corner.
@@ -49,16 +49,19 @@ foreach {grid domain pins m9_offset} [list core_grid CORE {-pins M9} $mesh_offse
     add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 1.856 -pitch 4.8 -offset 1.0
     add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 3.2 -pitch $mesh_pitch -offset $mesh_offset
     add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 3.2 -pitch $mesh_pitch -offset $m9_offset
     add_pdn_connect -grid $grid -layers {M1 M2}
     add_pdn_connect -grid $grid -layers {M2 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
 
-    # Reach M8 from the upright M5 straps, since M6 runs parallel to it, and
-    # space the V5 to V7 and V8 cuts to the deck's pitch, which pdngen's
-    # default arrays break
-    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078
+    # Step from M6 to M8 through M7 straps, and space the V6, V7 and V8 cuts
+    # to the deck's pitch, which pdngen's default arrays break
+    # A stack from M5 straps straight to M8 leaves M6 and M7 landing pads
+    # wider than the deck allows (M6.W.2, V7.M7.EN.1).
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
 
