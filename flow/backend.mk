@@ -13,6 +13,9 @@ CTS_CLUSTER_SIZE     ?= 20
 CTS_CLUSTER_DIAMETER ?= 50
 CTS_MAX_INSERTION_PS ?= 350
 CTS_DELAY_STEP_PS    ?= 22
+# Registers clocked late (a regular expression): the FTQ head data registers, head_valid_q aside
+CTS_LATE_REGISTERS   ?= ^u_ftq\.head_[a-uw-z]
+CTS_LATE_BUFFERS     ?= 2
 
 # Stop the tree and routing stages when setup slack at the slow corner is
 # worse than this before repair and the total is worse than a hundred times
@@ -29,6 +32,11 @@ ROUTE_CLOCK_BOTTOM_LAYER ?= M4
 # bank row and in its channels was all horizontal while M7 stood at 3%
 ROUTE_LAYER_ADJUSTMENTS  ?= M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25
 ROUTE_END_ITERATION      ?= 64
+ROUTE_SLEW_MARGIN        ?= 20
+ROUTE_CAP_MARGIN         ?= 10
+
+# Repair after routing, with a setup margin for the wires that it routes again
+ECO_SETUP_MARGIN_PS ?= 10
 
 # Finishing
 GDS_EMPTY_MACROS ?= fakeram.*
@@ -40,18 +48,21 @@ VIEWS_DIR := build/views
 settings_of = $(foreach name,$(1),$(name)=$($(name)))
 SCAN_SETTINGS   := $(call settings_of,SCAN_AON_CHAINS SCAN_TRACE_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER)
 CTS_SETTINGS    := $(call settings_of,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  CTS_MAX_INSERTION_PS CTS_DELAY_STEP_PS SETUP_STOP_PS)
+  CTS_MAX_INSERTION_PS CTS_DELAY_STEP_PS CTS_LATE_REGISTERS CTS_LATE_BUFFERS SETUP_STOP_PS)
 ROUTE_SETTINGS  := $(call settings_of,SETUP_STOP_PS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CLOCK_BOTTOM_LAYER \
-  ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION)
+  ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN)
+ECO_SETUP_MARGIN := $(call settings_of,ECO_SETUP_MARGIN_PS)
 FINISH_SETTINGS := $(call settings_of,FILL_CELLS GDS_EMPTY_MACROS)
 VIEWS_SETTINGS  := $(call settings_of,VIEWS_DIR)
 
 export SCAN_AON_CHAINS SCAN_TRACE_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_INSERTION_PS CTS_DELAY_STEP_PS
+export CTS_LATE_REGISTERS CTS_LATE_BUFFERS
 export SETUP_STOP_PS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CLOCK_BOTTOM_LAYER ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION
+export ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_SETUP_MARGIN_PS
 export FILL_CELLS GDS_EMPTY_MACROS VIEWS_DIR FLOW_HOME KLAYOUT
 
-.PHONY: scan cts route finish views
+.PHONY: scan cts route eco finish views
 
 # Scan chains
 SCAN_INPUTS := $(BUILD)/place.odb $(SDC_FILE) $(FLOW_SCRIPTS)/scan_stitch.tcl $(COMMON_TCL)
@@ -86,10 +97,23 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 
 route: $(BUILD)/route.odb
 
-# Fill, supplies and the stream
-FINISH_INPUTS := $(BUILD)/route.odb $(SDC_FILE) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL)
+# Repair on the routed wires
+ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl \
+  $(FLOW_SCRIPTS)/eco_route.sh $(COMMON_TCL)
 
-$(STAMPS)/finish.hash: $(BUILD)/route.odb FORCE
+$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,eco $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS),$(ECO_INPUTS))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.hash
+	$(call run_stage,eco_repair,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
+	$(call run_stage,eco_route,bash $(FLOW_SCRIPTS)/eco_route.sh "$(OPENROAD_RUN)")
+
+eco: $(BUILD)/eco.odb
+
+# Fill, supplies and the stream
+FINISH_INPUTS := $(BUILD)/eco.odb $(SDC_FILE) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL)
+
+$(STAMPS)/finish.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,finish $(FINISH_SETTINGS),$(FINISH_INPUTS))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(STAMPS)/finish.hash

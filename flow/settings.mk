@@ -42,7 +42,7 @@ CORE_ASPECT      ?= 2.0
 CORE_MARGIN      ?= 2.16
 MACRO_HALO       ?= 2.0
 BANK_CHANNEL     ?= 12.0
-TRACE_UTILIZATION ?= 0.42
+TRACE_UTILIZATION ?= 0.32
 TRACE_TOP_BAND   ?= 8.1
 
 # Routing layers: signals up to M7, M8 and M9 for the supplies only

@@ -283,17 +283,6 @@ proc report_insertion {file stage} {
     return $worst
 }
 
-proc report_slack {file} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        foreach {check side} {setup max hold min} {
-            puts $file [format "%-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
-                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-        }
-    }
-}
-
 # Balance the gated branch against the always-on tree with delay buffers at
 # the root of the earlier one
 proc mean_latency {latencies kind} {
@@ -320,6 +309,36 @@ if {$delays} {
     estimate_parasitics -placement
 }
 
+# Clock the FTQ head data registers later, by buffers on their leaf nets
+# They capture fetch_ready, whose input budget counts from the mean clock
+# arrival, and their outputs go to the fetch port, which has time to spare.
+set late_pins [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp $::env(CTS_LATE_REGISTERS) [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            error "[$inst getName] has no clock pin on a net"
+        }
+        dict lappend late_pins [[$pin getNet] getName] [string map {\\ ""} "[$inst getName]/CLK"]
+    }
+}
+if {[dict size $late_pins] == 0} {
+    error "no register matches $::env(CTS_LATE_REGISTERS)"
+}
+set count 0
+dict for {net pins} $late_pins {
+    for {set i 0} {$i < $::env(CTS_LATE_BUFFERS)} {incr i} {
+        insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins $pins] \
+            -buffer_name clkbuf_late_${count}_$i -net_name clknet_late_${count}_$i
+    }
+    incr count
+}
+puts "Registers clocked late: [llength [concat {*}[dict values $late_pins]]] on $count leaf nets"
+assign_added_cells
+legalize_domains
+detailed_placement
+estimate_parasitics -placement
+
 set file [open $reports/cts_insertion.txt w]
 set worst [report_insertion $file "after the tree"]
 close $file
@@ -330,8 +349,7 @@ if {$worst > $::env(CTS_MAX_INSERTION_PS)} {
 }
 
 set file [open $reports/cts_timing.txt w]
-puts $file "after the tree"
-report_slack $file
+report_slack $file "after the tree"
 
 # Stop here when the tree leaves setup far beyond what repair recovers, on
 # more than a few paths
@@ -359,8 +377,7 @@ check_placement -verbose
 connect_supplies
 
 estimate_parasitics -placement
-puts $file "after repair and legalization"
-report_slack $file
+report_slack $file "after repair and legalization"
 close $file
 puts [exec cat $reports/cts_timing.txt]
 

@@ -1,5 +1,5 @@
 # Finishing
-set input $::env(FLOW_DIR)/route.odb
+set input $::env(FLOW_DIR)/eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/domain.tcl

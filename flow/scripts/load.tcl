@@ -70,3 +70,54 @@ set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*} $::env(SYNTH_DONT_USE)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Report setup and hold slack at both corners
+proc report_slack {file stage} {
+    puts $file $stage
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            puts $file [format "  %-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+}
+
+# Count the markers in a detailed router's report
+proc route_markers {report} {
+    set count 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr count
+            }
+        }
+        close $file
+    }
+    return $count
+}
+
+# Route in detail and write NAME.odb, or NAME_failed.odb where markers or
+# opens are left, then time the wires on parasitics extracted into NAME.spef
+# Extraction comes after the database is written, since it drops the router's patches.
+proc route_in_detail {name} {
+    global reports flow_dir
+    detailed_route \
+        -output_drc $reports/${name}_drc.rpt \
+        -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -verbose 1
+    check_antennas -report_file $reports/${name}_antennas.rpt
+    set violations [route_markers $reports/${name}_drc.rpt]
+    set unrouted [expr {![design_is_routed]}]
+    write_db $flow_dir/[expr {$violations == 0 && !$unrouted ? "$name.odb" : "${name}_failed.odb"}]
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $flow_dir/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_dir/$name.spef
+    }
+    return [list $violations $unrouted]
+}

@@ -5,18 +5,6 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/domain.tcl
 set_propagated_clock [all_clocks]
 
-proc report_slack {file stage} {
-    puts $file $stage
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        foreach {check side} {setup max hold min} {
-            puts $file [format "  %-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
-                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-        }
-    }
-}
-
 proc legalize {} {
     assign_added_cells
     legalize_domains
@@ -67,7 +55,8 @@ if {$setup_wns < -$::env(SETUP_STOP_PS) && $setup_tns < -100 * $::env(SETUP_STOP
 }
 
 # Repair slew, load and timing on the routed wires, then route the moved cells again
-repair_design
+# Slew and load keep a margin, since detailed routing lengthens the wires.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
@@ -87,36 +76,19 @@ report_slack $file "global route, repaired"
 repair_antennas -iterations 5
 check_antennas -report_file $reports/route_antennas_global.rpt
 
-# Route in detail
-detailed_route \
-    -output_drc $reports/route_drc.rpt \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -verbose 1
-check_antennas -report_file $reports/route_antennas.rpt
-
-# Count the router's markers
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set drc [open $reports/route_drc.rpt]
-    foreach line [split [read $drc] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $drc
+# Stop here for a trial of the floorplan or the settings at global route
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    close $file
+    report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -digits 1 \
+        > $reports/route_setup_paths.txt
+    write_db $flow_dir/route_global.odb
+    puts [exec cat $reports/route_timing.txt]
+    exit
 }
-set unrouted [expr {![design_is_routed]}]
+
+# Route in detail, and time the routed wires on extracted parasitics
+lassign [route_in_detail route] violations unrouted
 set clean [expr {$violations == 0 && !$unrouted}]
-write_db $flow_dir/[expr {$clean ? "route.odb" : "route_failed.odb"}]
-
-# Time the routed wires with extracted parasitics, after the database is
-# written, since extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route.spef
-}
 report_slack $file "detailed route, extracted"
 close $file
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -digits 1 \
