@@ -499,6 +499,11 @@ four trace-domain chains. Each domain's chains are equal to within one flop,
 so the always-on chains shift while the trace domain is off. The trace scan
 outputs pass clamps. Clock gates are ICG cells with SE on ``scan_enable``.
 
+In shift every port has half of the 10 ns tester period each way. The
+tester sets ``power_isolate`` before the chains shift and holds it, and it
+reaches ``scan_trace_out`` through the scan clamps, so it has 2 ns. In the
+functional modes the scan ports have half the core clock period.
+
 Floorplan
 ---------
 
@@ -511,7 +516,7 @@ east-west.
 =====================  ==========================================================
 Area                   Contents
 =====================  ==========================================================
-PD_TRACE               197.9 x 102.1 um against the south edge, east of the west
+PD_TRACE               197.9 x 111.8 um against the south edge, east of the west
                        strip: the eight trace banks and all of ``trace_domain``
 north band             ``target_select``, the loop's hash and the clamps along
                        the domain boundary, the FTQ and ``redirect_input``
@@ -530,7 +535,7 @@ eight-bit row addresses make the long trip from the hash.
 The fallback banks stand upright in the north-west corner, flush with the
 core's north and west edges, and face each other across a 12 um channel
 that holds their compare logic. The band above the trace region is only
-27.5 um tall, lower than a 42 um bank, and a bank turned on its side puts
+17.8 um tall, lower than a 42 um bank, and a bank turned on its side puts
 its M4 pins across the M4 tracks, where the router finds no access to
 them. Every macro stands so that all its pins lie on M4 tracks, and keeps a
 2 um halo free of cells. The west pins stay below the fallback banks.
@@ -545,8 +550,10 @@ on the west edge.
 Power and clock
 ^^^^^^^^^^^^^^^
 
-Every row has M1 rails, M5 and M6 carry straps, and M8 and M9 carry one mesh
-for each supply. ``VDD_TRACE`` has its own straps over PD_TRACE only, and
+Every row has M1 rails, M5, M6 and M7 carry straps, and M8 and M9 carry one
+mesh for each supply. The M7 straps (0.544 um on a 4.8 um pitch) join M6 to
+M8, because a via stack from M5 straight to M8 leaves M6 and M7 landing pads
+that break the M6 width and V7 enclosure rules. ``VDD_TRACE`` has its own straps over PD_TRACE only, and
 ``VSS`` is one net joined in metal across both domains. Bumps stand on a
 50 um pitch, ``VDD_TRACE`` bumps only over PD_TRACE, and their positions are
 given to sign-off as the power sources. The flow connects every cell in
@@ -569,3 +576,8 @@ leaf's parent. Delay buffers at the earlier root balance the gated branch
 against the always-on tree. The latency of a sink is the mean of its early
 and late arrivals, as sign-off takes it; the late arrival carries the 5%
 derate on top.
+
+The FTQ head data registers hang two more SLVT buffers below their leaves,
+about 40 ps later than their neighbours. They capture ``fetch_ready``,
+whose input budget counts from the mean clock arrival at the registers,
+and they drive the fetch port, whose output budget leaves them time.
