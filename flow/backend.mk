@@ -35,7 +35,7 @@ ROUTE_END_ITERATION      ?= 64
 ROUTE_SLEW_MARGIN        ?= 20
 ROUTE_CAP_MARGIN         ?= 10
 
-# Repair after routing, with a setup margin for the wires that it routes again
+# Threshold-voltage swaps on the routed database, with a setup margin
 ECO_SETUP_MARGIN_PS ?= 10
 
 # Finishing
@@ -97,16 +97,14 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 
 route: $(BUILD)/route.odb
 
-# Repair on the routed wires
-ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl \
-  $(FLOW_SCRIPTS)/eco_route.sh $(COMMON_TCL)
+# Threshold-voltage repair on the routed database
+ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)/eco.tcl $(COMMON_TCL)
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,eco $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS),$(ECO_INPUTS))
+	$(call stamp,eco $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN),$(ECO_INPUTS))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
-	$(call run_stage,eco_repair,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
-	$(call run_stage,eco_route,bash $(FLOW_SCRIPTS)/eco_route.sh "$(OPENROAD_RUN)")
+	$(call run_stage,eco,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
 
 eco: $(BUILD)/eco.odb
 

@@ -1,107 +1,74 @@
-# Repair after detailed routing: resize and buffer on the extracted wires
+# Repair after detailed routing
+# Only a cell's twin of another threshold voltage, which has the same layout
+# but for its implant, is swapped in, so that no cell or wire moves. A trial
+# that also resized and buffered changed 1,292 cells, and detailed routing
+# then started again from 23,354 markers.
 set input $::env(FLOW_DIR)/route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
-source $::env(FLOW_SCRIPTS)/domain.tcl
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
     -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # Time the routed wires from their extracted parasitics
-# The global routes give the parasitics of the nets that the repair changes,
-# and the extracted ones, read after them, those of every other net.
+# The global routes give the parasitics of the nets of swapped cells while
+# the repair runs, and the extracted ones, read after them, every other net's.
 global_route -start_incremental
 estimate_parasitics -global_routing
+define_process_corner -ext_model_index 0 X
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/route.spef
 }
 set file [open $reports/eco_timing.txt w]
 report_slack $file "detailed route, extracted"
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
 
-# Note every cell's master and place, and every net's pins, to find what the repair changes
-proc snapshot {} {
-    global block
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set nets [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-    }
-    return [list $cells $nets]
+# Note every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
-lassign [snapshot] cells_before nets_before
 
-# Repair slew and load with a margin, then setup and hold, on the extracted wires
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+# Swap threshold voltages on the paths that miss setup
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 
-# Legalize only the new and resized cells
-# Every unchanged cell is locked, so that the placer moves none of the routed cells.
-set locked {}
+# Check that only masters of the same size changed, and nothing moved
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {![dict exists $before $name]} {
+        error "the repair added $name"
     }
-}
-assign_added_cells
-legalize_domains
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-connect_supplies
-
-# Take the wires off every net whose pins or cells changed
-lassign [snapshot] cells_after nets_after
-set changed_cells [dict create]
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-        dict set changed_cells $name 1
+    lassign [dict get $before $name] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        error "the repair moved $name"
     }
-}
-set removed_cells [llength [lmap name [dict keys $cells_before] {
-    if {[dict exists $cells_after $name]} continue
-    set name
-}]]
-set rerouted 0
-dict for {name pins} $nets_after {
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-    if {!$touched} {
-        foreach pin $pins {
-            if {[dict exists $changed_cells [lindex $pin 0]]} {
-                set touched 1
-                break
-            }
+    set new [$inst getMaster]
+    if {$new ne $master} {
+        if {[$new getWidth] != [$master getWidth] || [$new getHeight] != [$master getHeight]
+            || [regsub {_[A-Z]+$} [$new getName] ""] ne [regsub {_[A-Z]+$} [$master getName] ""]} {
+            error "the repair made $name a [$new getName] from a [$master getName]"
         }
-    }
-    if {$touched} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
+        incr swapped
     }
 }
-puts $file [format "changed or added cells %d, removed cells %d, nets to route again %d" \
-    [dict size $changed_cells] $removed_cells $rerouted]
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+if {[dict size $before] != [llength [$block getInsts]]} {
+    error "the repair removed cells"
+}
+puts $file "cells swapped to another threshold voltage: $swapped"
+write_db $flow_dir/eco.odb
 
-write_db $flow_dir/eco_repaired.odb
+# Time the repaired design on parasitics extracted again
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $flow_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/eco.spef
+}
+report_slack $file "threshold voltages swapped, extracted"
 close $file
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -digits 1 \
+    > $reports/eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded -digits 1 \
+    > $reports/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+puts [exec cat $reports/eco_timing.txt]
