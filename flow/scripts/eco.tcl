@@ -8,29 +8,78 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
-    -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
-
 # Time the routed wires from their extracted parasitics
-# The global routes give the parasitics of the nets of swapped cells while
-# the repair runs, and the extracted ones, read after them, every other net's.
-global_route -start_incremental
-estimate_parasitics -global_routing
-define_process_corner -ext_model_index 0 X
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route.spef
+# No wire moves in this stage, so the routing stage's extraction stays exact
+# after the swaps. Incremental global routing is left off: in a trial with
+# it, the database written afterwards extracted to 5% less wire.
+proc read_extracted {} {
+    global flow_dir
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_dir/route.spef
+    }
 }
+read_extracted
 set file [open $reports/eco_timing.txt w]
 report_slack $file "detailed route, extracted"
 
-# Note every cell's master and place
+# Note the worst hold slack, every cell's master and its place, and the routed nets
+set hold_floor [expr {min([sta::worst_slack_scene [sta::find_scene fast] min], 0.0)}]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
+proc routed_nets {} {
+    global block
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+set routed [routed_nets]
 
 # Swap threshold voltages on the paths that miss setup
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+
+# Swap back the cells on paths that the swaps made miss hold
+# The resizer's setup repair does not look at hold, and faster cells on a
+# path into an SRAM, whose inputs want 50 ps of hold, broke it in a trial.
+proc swapped_masters {} {
+    global block before
+    set swapped [dict create]
+    foreach inst [$block getInsts] {
+        set master [lindex [dict get $before [$inst getName]] 0]
+        if {[$inst getMaster] ne $master} {
+            dict set swapped [string map {\\ ""} [$inst getName]] $master
+        }
+    }
+    return $swapped
+}
+set reverted 0
+for {set round 0} {$round < 20} {incr round} {
+    read_extracted
+    set swapped [swapped_masters]
+    set undo [dict create]
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_floor] {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $swapped $name]} {
+                dict set undo $name [dict get $swapped $name]
+            }
+        }
+    }
+    if {[dict size $undo] == 0} {
+        break
+    }
+    dict for {name master} $undo {
+        replace_cell [get_cells $name] [$master getName]
+    }
+    incr reverted [dict size $undo]
+}
+puts $file "cells swapped back for hold: $reverted"
 
 # Check that only masters of the same size changed, and nothing moved
 set swapped 0
@@ -55,15 +104,14 @@ foreach inst [$block getInsts] {
 if {[dict size $before] != [llength [$block getInsts]]} {
     error "the repair removed cells"
 }
+if {[routed_nets] != $routed} {
+    error "routed nets changed from $routed to [routed_nets]"
+}
 puts $file "cells swapped to another threshold voltage: $swapped"
 write_db $flow_dir/eco.odb
 
-# Time the repaired design on parasitics extracted again
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco.spef
-}
+# Time the repaired design
+read_extracted
 report_slack $file "threshold voltages swapped, extracted"
 close $file
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -digits 1 \
