@@ -98,12 +98,14 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 route: $(BUILD)/route.odb
 
 # Threshold-voltage repair on the routed database
-ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)/eco.tcl $(COMMON_TCL)
+ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)/eco_choose.tcl $(FLOW_SCRIPTS)/eco.tcl \
+  $(COMMON_TCL)
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,eco $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN),$(ECO_INPUTS))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
+	$(call run_stage,eco_choose,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)
 	$(call run_stage,eco,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
 
 eco: $(BUILD)/eco.odb

@@ -1,4 +1,4 @@
-# Repair after detailed routing
+# Threshold-voltage swaps after detailed routing
 # Only a cell's twin of another threshold voltage, which has the same layout
 # but for its implant, is swapped in, so that no cell or wire moves. A trial
 # that also resized and buffered changed 1,292 cells, and detailed routing
@@ -10,8 +10,7 @@ set_propagated_clock [all_clocks]
 
 # Time the routed wires from their extracted parasitics
 # No wire moves in this stage, so the routing stage's extraction stays exact
-# after the swaps. Incremental global routing is left off: in a trial with
-# it, the database written afterwards extracted to 5% less wire.
+# after the swaps.
 proc read_extracted {} {
     global flow_dir
     foreach corner {slow fast} {
@@ -40,12 +39,24 @@ proc routed_nets {} {
 }
 set routed [routed_nets]
 
-# Swap threshold voltages on the paths that miss setup
-repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+# Make the swaps that the resizer chose
+set swaps [open $flow_dir/eco_swaps.txt]
+foreach line [split [string trim [read $swaps]] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no cell $name to swap"
+    }
+    replace_cell [get_cells [string map {\\ ""} $name]] $master
+}
+close $swaps
 
 # Swap back the cells on paths that the swaps made miss hold
-# The resizer's setup repair does not look at hold, and faster cells on a
-# path into an SRAM, whose inputs want 50 ps of hold, broke it in a trial.
+# The resizer's setup repair does not look at hold, and the SRAM inputs
+# want 50 ps of it.
 proc swapped_masters {} {
     global block before
     set swapped [dict create]

@@ -1,0 +1,41 @@
+# Threshold-voltage swaps after detailed routing: choice
+# The resizer picks the swaps here with incremental global routing running,
+# which it needs, and this session writes only their list. In a trial that
+# wrote its database, that database extracted to 5% less wire; without
+# global routing the resizer crashed on its first swap.
+set input $::env(FLOW_DIR)/route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
+    -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+
+# Time the nets that the swaps touch on global routes, and the rest on the
+# routing stage's extraction, read after them
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/route.spef
+}
+
+# Note every cell's master
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Swap threshold voltages on the paths that miss setup
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+
+# Write the swaps
+set file [open $flow_dir/eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $before [$inst getName]]} {
+        puts $file [list [$inst getName] $master]
+        incr count
+    }
+}
+close $file
+puts "Swaps chosen: $count"
