@@ -82,3 +82,12 @@ the figure.
      - \-
      - 207 DRC markers
      - 56.1% (cells, taps, macros)
+   * - 08 trials on the misses of run 07
+     - 85d1079 to 12e4820
+     - placement (trace region), power grid stream (DRC), repair on the routed database of run 06
+     - -8.0 at placement; -89.5 after 503 swaps on run 06
+     - -0.84 after the swaps
+     - +4.8
+     - \-
+     - no M6.W.2 or V7.M7.EN.1 marker in the grid's stream
+     - 56.1% at placement
