@@ -25,17 +25,27 @@ foreach inst [$block getInsts] {
 }
 
 # Swap threshold voltages on the paths that miss setup
-repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+    -repair_tns 100
 
-# Write the swaps
+# Write the swaps to a threshold-voltage twin, and drop any other change
+# The resizer sized a cell up in one run even with only vt_swap asked for.
 set file [open $flow_dir/eco_swaps.txt w]
 set count 0
+set dropped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ne [dict get $before [$inst getName]]} {
+    set old [dict get $before [$inst getName]]
+    if {$master eq $old} {
+        continue
+    }
+    if {[regsub {_[A-Z]+$} $master ""] eq [regsub {_[A-Z]+$} $old ""]} {
         puts $file [list [$inst getName] $master]
         incr count
+    } else {
+        puts "Dropped: [$inst getName] from $old to $master"
+        incr dropped
     }
 }
 close $file
-puts "Swaps chosen: $count"
+puts "Swaps chosen: $count, other changes dropped: $dropped"
