@@ -91,3 +91,12 @@ the figure.
      - \-
      - no M6.W.2 or V7.M7.EN.1 marker in the grid's stream
      - 56.1% at placement
+   * - 09 every fix, to GDS and through sign-off
+     - d911ff8, repair stage of 597f07f
+     - sign-off, every mode and corner
+     - -15.8 (func_on, SS)
+     - -0.075
+     - -5.9 (FF)
+     - 0
+     - 0 router markers, no judged DRC marker
+     - 56.0% (cells, taps, macros), 40,376 cells at synthesis

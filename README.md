@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Placed design of run 06, supply meshes hidden](runs/place.png)
+![Placed design of run 09, supply meshes hidden](runs/place.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -16,49 +16,46 @@ design. The design review table is in `doc/design_review.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `d8cfe37`. The outline is fixed with it: a die
-of 263.52 x 133.92 um around a core of 259.2 x 129.6 um (2.0:1), at 53.9%
-utilization by the synthesized cells and the macros. A later RTL change
-must name the report, review finding or failing test that calls for it in
-its commit message.
+The RTL is frozen at commit `d8cfe37`. The outline was fixed with it at a
+core of 259.2 x 129.6 um. The core is sized from the synthesized area at
+54% utilization, and when synthesis stopped copying the queues' read
+pointers (commit `317aef6`, for the rtl check) the netlist lost 781 cells
+and the core became 258.77 x 129.6 um (die 263.09 x 133.92 um, 1.997:1).
+A later RTL change must name the report, review finding or failing test
+that calls for it in its commit message.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`, at commit `d8cfe37`
-unless a row says otherwise. The design is **not signed off**:
-`signoff/pending` lists every check that fails, with its figure.
-Figures that rest on the SRAM models (timing, power and drop) are
-estimates, because the fakeram macros have abstract views and no power
-model.
+Figures come from run 09 (`runs/09_clean_run_with_fixes.rst`), the flow
+of commit `d911ff8` with the repair stage of `597f07f`, and its whole
+`signoff` run. The design is **not signed off**: `signoff/pending` lists
+every check that fails, with its figure. Figures that rest on the SRAM
+models (timing, power and drop) are estimates, because the fakeram macros
+have abstract views and no power model.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 2.0 cycles per trace | 2.0 | bench `test=workload` under `signoff` |
 | Redirect to prediction | at most 6 cycles | 4 | bench `test=redirect,paths` |
 | Trace predictions after power-good | at most 300 cycles | 278 in RTL and in the four-state netlist run | bench `test=power_cycle`, `make check-power-cycle` |
-| Size | about 50,000 instances (estimate) | 41,255 cells at synthesis | run 06 |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -85.9 ps in func_on and func_iso (FTQ head registers behind `fetch_ready`, and the way compare across the bank row); -258 ps in shift (a feedthrough from power_isolate) | run 06, `signoff` whole run (run 07) |
-| Hold slack, FF | 0 | +4.8 ps | run 06, `signoff` whole run (run 07) |
-| Outline | about 2:1 at 54% | 259.2 x 129.6 um core, 2.000:1; 53.9% with the synthesized cells, 56.1% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline` (run 06) |
-| SLVT share | at most 32% of cells | 0.8% of functional cells (387 clock buffers of 45,831) | `make check-slvt` (run 06) |
-| Core clock insertion delay | at most 350 ps | 328.2 ps to the worst of 5,838 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival with the derate 352.8 ps) | `make check-insertion` (run 06) |
-| Static IR drop at peak | at most 2.4% per rail | VSS 2.59% (over), VDD and VDD_TRACE within; an estimate, the SRAMs have no power model | `signoff` whole run on run 06 |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff --only coverage` |
+| Size | about 50,000 instances (estimate) | 40,376 cells at synthesis | run 09 |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -15.8 ps in func_on and func_iso (14 endpoints, the way compare across the bank row); shift met | run 09, `signoff` |
+| Hold slack, FF | 0 | -5.9 ps on one scan input path (`scan_trace_in[1]`) | run 09, `signoff` |
+| Outline | about 2:1 at 54% | 258.77 x 129.6 um core, 1.997:1; 53.8% with the synthesized cells, 56.0% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline` (run 09) |
+| SLVT share | at most 32% of cells | 1.1% of functional cells (475 of 45,190, clock buffers) | `make check-slvt` (run 09) |
+| Core clock insertion delay | at most 350 ps | 303.9 ps to the worst of 5,831 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival 325.8 ps) | `make check-insertion` (run 09) |
+| Static IR drop at peak | at most 2.4% per rail | VSS 2.68% (over), VDD and VDD_TRACE within; an estimate, the SRAMs have no power model | `signoff` (run 09) |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (two survivors, listed in run 09) | `signoff --only mutants` (run 09) |
+| Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff --only coverage` (run 09) |
 
 The flow runs from RTL to a routed, filled database, its GDS and the
-hand-off views (run 06), with no router marker left. The whole `signoff`
-run on it passes the lock, design, bench, coverage, gate-level simulation,
-size, equivalence, structure, crossing, placement, macro, grid, antenna,
-power, LVS, corner, parasitics, clock, constraint, exception, routing,
-mutant and goal checks. It fails setup by 85.9 ps at the slow corner, the
-slew limit on 726 pins, a shift-mode feedthrough, the budget of the scan
-inputs in the functional modes, IR drop on VSS, 207 DRC markers of two M6
-and V7 rules, and the rtl comparison. Every miss stands in
-`signoff/pending` with its figure, and the run's figures are in
-`runs/signoff.csv`. The project's own checks all pass on run 06, each also
-failing on its planted fault. Power at the peak workload is 80.6 mW, 62.6
-mW of it the SRAMs' stated estimate.
+hand-off views, with no router marker left, no global-route overflow and
+no DRC marker of a rule that stock blocks keep. The whole `signoff` run
+on run 09 passes 22 checks, rtl and DRC among them. It misses setup by
+15.8 ps and hold by 5.9 ps at one scan input, 29 pins over the slew limit
+at the slow corner, a port buffer on the 12 scan outputs, and IR drop on
+VSS. Power at the peak workload is 80.4 mW. The project's own checks all
+pass on run 09, each also failing on its planted fault.
 
 ## Building and testing
 
