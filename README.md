@@ -45,7 +45,7 @@ have abstract views and no power model.
 | SLVT share | at most 32% of cells | 1.1% of functional cells (475 of 45,190, clock buffers) | `make check-slvt` (run 09) |
 | Core clock insertion delay | at most 350 ps | 303.9 ps to the worst of 5,831 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival 325.8 ps) | `make check-insertion` (run 09) |
 | Static IR drop at peak | at most 2.4% per rail | VSS 2.68% (over), VDD and VDD_TRACE within; an estimate, the SRAMs have no power model | `signoff` (run 09) |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (two survivors, listed in run 09) | `signoff --only mutants` (run 09) |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (two survivors listed in run 09, one proved equivalent in each set) | `signoff --only mutants` (run 09) |
 | Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff --only coverage` (run 09) |
 
 The flow runs from RTL to a routed, filled database, its GDS and the
