@@ -48,7 +48,8 @@ Check              Run 07                 Run 09
 =================  =====================  ==================================
 setup, SS          -85.9 ps, 262          -15.8 ps, 14 endpoints, -0.075 ns
                    endpoints, -4.6 ns     (way compare, start_tag into
-                                          hit_next_low)
+                                          hit_next_low; fetch_ready into
+                                          the FTQ read pointer, -15.3 ps)
 hold, FF           +4.8 ps                -5.9 ps, one endpoint
                                           (scan_trace_in[1] into an SI pin)
 shift output       -258 ps                met
@@ -74,7 +75,8 @@ scan-shift (12 chains, trace domain on, off and on again) and bumps.
 What is left
 ------------
 
-The way-compare paths are the worst setup paths now; the flow's timer read
+The way-compare paths and fetch_ready into the FTQ read pointer, which
+is not among the late-clocked registers, are the worst setup paths now; the flow's timer read
 +0.8 ps at global route and -69.0 ps once routed and extracted, so the
 repair at global route needs a margin for detailed routing. The VSS drop
 peaks at the north edge among the fetch-port buffers, where the pins

@@ -39,7 +39,7 @@ have abstract views and no power model.
 | Redirect to prediction | at most 6 cycles | 4 | bench `test=redirect,paths` |
 | Trace predictions after power-good | at most 300 cycles | 278 in RTL and in the four-state netlist run | bench `test=power_cycle`, `make check-power-cycle` |
 | Size | about 50,000 instances (estimate) | 40,376 cells at synthesis | run 09 |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -15.8 ps in func_on and func_iso (14 endpoints, the way compare across the bank row); shift met | run 09, `signoff` |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -15.8 ps in func_on and func_iso (14 endpoints: the way compare across the bank row, and fetch_ready into the FTQ read pointer at -15.3 ps); shift met | run 09, `signoff` |
 | Hold slack, FF | 0 | -5.9 ps on one scan input path (`scan_trace_in[1]`) | run 09, `signoff` |
 | Outline | about 2:1 at 54% | 258.77 x 129.6 um core, 1.997:1; 53.8% with the synthesized cells, 56.0% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline` (run 09) |
 | SLVT share | at most 32% of cells | 1.1% of functional cells (475 of 45,190, clock buffers) | `make check-slvt` (run 09) |
