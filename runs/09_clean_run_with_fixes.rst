@@ -17,8 +17,8 @@ Flow
 Stage                         Result
 ============================  ==========================================
 synthesis                     40,376 cells and 10 SRAMs, 4,980 um2 of
-                              cells; 7 flops and 781 cells fewer than in
-                              run 06, without the read-pointer copies
+                              cells; 7 flops and 781 cells fewer than the
+                              same synthesis without -nordff
 floorplan                     core 258.77 x 129.6 um (1.997:1), 53.8%;
                               PD_TRACE 197.9 x 111.8 um, its rows at 31.7%
 placement                     setup -13.5 ps, 56.1% with taps
