@@ -43,6 +43,9 @@ routing, LVS, power (80.4 mW), clocks, constrained, exceptions, sdc and
 goals. The verdict was FAIL only because five rows of the pending list
 from run 07 no longer had anything under them (rtl, both DRC rules, the
 scan inputs' budget and the shift feedthrough); those rows are now gone.
+A second ``signoff run`` on the same database with the new pending list
+(commit 563b49a) ended SIGNOFF OPEN: 26 checks pass, record among them,
+and slack, electrical and ir stay open on their pending rows.
 
 =================  =====================  ==================================
 Check              Run 07                 Run 09

@@ -54,7 +54,8 @@ no DRC marker of a rule that stock blocks keep. The whole `signoff` run
 on run 09 passes 22 checks, rtl and DRC among them. It misses setup by
 15.8 ps and hold by 5.9 ps at one scan input, 29 pins over the slew limit
 at the slow corner, a port buffer on the 12 scan outputs, and IR drop on
-VSS. Power at the peak workload is 80.4 mW. The project's own checks all
+VSS. With the pending list of commit 563b49a the command ends SIGNOFF
+OPEN (26 checks pass). Power at the peak workload is 80.4 mW. The project's own checks all
 pass on run 09, each also failing on its planted fault.
 
 ## Building and testing
