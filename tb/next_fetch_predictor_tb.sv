@@ -351,6 +351,12 @@ module next_fetch_predictor_tb;
   int retire_remaining = -1;
   longint records_retired = 0;
 
+  // Scripted retire slots, one per core cycle while no program retires
+  // Each slot holds the two valid bits, then record 1 and record 0. A plain
+  // vector stands in for a packed struct, which Icarus cannot queue.
+  logic [193:0] retire_script [$];
+  longint script_first_cycle = -1;
+
   // Fetch unit
   int ready_mode = 0;
   int ready_percent = 100;
@@ -384,6 +390,17 @@ module next_fetch_predictor_tb;
     logic [95:0] garbage1 = {random32(), random32(), random32()};
     retire_valid = 2'b00;
     retire_record = {garbage1, garbage0};
+    if (!retire_enabled && retire_script.size() > 0) begin
+      logic [193:0] slot = retire_script.pop_front();
+      if (script_first_cycle < 0)
+        script_first_cycle = cycle;
+      retire_valid = slot[193:192];
+      if (slot[192])
+        retire_record[95:0] = slot[95:0];
+      if (slot[193])
+        retire_record[191:96] = slot[191:96];
+      return;
+    end
     if (!retire_enabled)
       return;
     if (retire_spacing > 0) begin
@@ -1640,6 +1657,121 @@ module next_fetch_predictor_tb;
     wait_cycles(200);
     train(TAKEN, 100, 10000);
     check_point_run(point, 60, 300);
+    test_resume();
+  endtask
+
+  // Trace table writes around a power cycle, from a scripted two-branch loop
+  localparam int RESUME_SWEEP_END = 2 + 8 + 256;
+  localparam logic [47:0] LOOP_START = 48'h0000_2468_1100;
+  localparam logic [47:0] LOOP_THEN = 48'h0000_2468_1346;
+  localparam logic [47:0] LOOP_ELSE = 48'h0000_2468_158A;
+
+  function automatic logic [95:0] branch_record(logic [47:0] block, logic [47:0] next, logic [1:0] kind);
+    logic [47:0] end_address = block + 48'd8;
+    return {kind, next[47:1], end_address[47:1]};
+  endfunction
+
+  function automatic void script_records(int slot, logic [95:0] record0, logic [95:0] record1, bit both);
+    while (retire_script.size() <= slot)
+      retire_script.push_back('0);
+    retire_script[slot] = {both ? 2'b11 : 2'b01, both ? record1 : 96'd0, record0};
+  endfunction
+
+  // Count the traces queued from a run of taken, divergent records that all fit their blocks
+  // Each record adds a valid history byte and every second one closes a trace. The first
+  // one only opens a trace, and a trace is queued when its snapshot holds four valid bytes.
+  function automatic int queued_traces(int records);
+    int valid_bytes = 0;
+    int snapshot = 0;
+    int taken = 0;
+    int queued = 0;
+    for (int i = 0; i < records; i++) begin
+      valid_bytes++;
+      if (i == 0)
+        snapshot = valid_bytes;
+      else if (++taken == 2) begin
+        if (snapshot >= 4)
+          queued++;
+        taken = 0;
+        snapshot = valid_bytes;
+      end
+    end
+    return queued;
+  endfunction
+
+  task automatic test_resume();
+    logic [95:0] enter = branch_record(LOOP_THEN, LOOP_START, 2'b01);
+    logic [95:0] leave_then = branch_record(LOOP_START, LOOP_THEN, 2'b11);
+    logic [95:0] leave_else = branch_record(LOOP_START, LOOP_ELSE, 2'b11);
+    logic [95:0] return_else = branch_record(LOOP_ELSE, LOOP_START, 2'b01);
+    int last_slot = RESUME_SWEEP_END + 42;
+    int expected;
+    logic [31:0] built;
+    logic [31:0] dropped;
+    logic [31:0] writes;
+    logic [31:0] snapshot;
+    trace_programs = 0;
+    fallback_programs = 0;
+    reset_both(-1, 0);
+    wait_status(32'h07, 32'h1F, 3000, "sweeps after reset");
+    write_register(TRACES_BUILT, 0);
+    write_register(TRACES_DROPPED, 0);
+    write_register(TRACE_WRITES, 0);
+    power_down();
+    wait_cycles(20);
+
+    // Retire four records while the synchronizer and the trace reset still hold the domain
+    // Slot 0 is the cycle in which power_good rises. The domain stays in reset for the two
+    // synchronizer cycles and eight clocked cycles, and the retire register adds one more.
+    retire_script.delete();
+    script_first_cycle = -1;
+    script_records(6, enter, leave_then, 1'b1);
+    script_records(7, enter, leave_then, 1'b1);
+
+    // Retire the loop during the sweep, then one trace on the other path inside the window
+    // The trace closes 42 cycles after the sweep ends. Inside the 64-cycle window it is
+    // written straight into its length-one way, over the trace of the other path.
+    script_records(40, enter, 96'd0, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      script_records(41 + 2 * i, leave_then, 96'd0, 1'b0);
+      script_records(42 + 2 * i, enter, 96'd0, 1'b0);
+    end
+    script_records(last_slot - 1, leave_else, 96'd0, 1'b0);
+    script_records(last_slot, return_else, 96'd0, 1'b0);
+    power_up();
+    if (script_first_cycle != power_rise_cycle)
+      fail($sformatf("bench: scripted records start in cycle %0d, power_good rose in %0d", script_first_cycle,
+                     power_rise_cycle));
+    while (retire_script.size() > 0)
+      @(core_tick);
+    wait_cycles(60);
+
+    // Count what reached the table
+    expected = queued_traces(1 + 8 + 2);
+    read_register(TRACES_BUILT, built);
+    read_register(TRACES_DROPPED, dropped);
+    read_register(TRACE_WRITES, writes);
+    note($sformatf("resume: built %0d dropped %0d rows %0d, %0d traces expected with the reset's records lost",
+                   built, dropped, writes, expected));
+    if (built + dropped != expected)
+      fail($sformatf("%0d traces queued after the power cycle, %0d expected with the records of the trace reset lost",
+                     built + dropped, expected));
+    if (dropped != 0 || writes != built)
+      fail($sformatf("TRACE_WRITES %0d and TRACES_DROPPED %0d for %0d traces written in the window after the sweep, one row each",
+                     writes, dropped, built));
+
+    // Predict the last trace at once from its length-one way
+    // The redirect carries the history of two loop iterations, as the last trace's snapshot.
+    snapshot = 32'd0;
+    for (int i = 0; i < 4; i++)
+      snapshot = shift_history(snapshot, i % 2 ? 2'b01 : 2'b11, i % 2 ? LOOP_START : LOOP_THEN);
+    set_ready(0);
+    redirect_to(LOOP_START, snapshot);
+    wait_cycles(4);
+    if (port_valid !== 1'b1 || port.source != TRACE || port.target0 != LOOP_ELSE || port.target1 != LOOP_START)
+      fail({"first prediction after the redirect into the scripted loop is not its last trace: ", describe(port)});
+    set_ready(1);
+    wait_cycles(10);
   endtask
 
   // Fill pressure: two records a cycle, full fill queue
@@ -2248,6 +2380,7 @@ module next_fetch_predictor_tb;
       "registers": test_registers();
       "random": test_random();
       "paths": test_paths();
+      "resume": test_resume();
       default: fail({"unknown test ", name});
     endcase
   endtask
