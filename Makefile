@@ -18,8 +18,9 @@ KLAYOUT      ?= klayout
 LIB_DIR    := $(BUILD)/lib
 SLOW_LIBS  := $(addprefix $(LIB_DIR)/,$(notdir $(patsubst %.gz,%,$(call cell_libs,SS))))
 FAST_LIBS  := $(addprefix $(LIB_DIR)/,$(notdir $(patsubst %.gz,%,$(call cell_libs,FF))))
-CLOCK_SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_SS_nldm_220122.lib
-CLOCK_FAST_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_FF_nldm_220122.lib
+# The clock tree's Vt, which only the tree and the threshold-voltage swaps after routing may use
+CLOCK_SLOW_LIBS := $(addprefix $(LIB_DIR)/,$(notdir $(patsubst %.gz,%,$(call vt_libs,SS,$(CLOCK_TAG)))))
+CLOCK_FAST_LIBS := $(addprefix $(LIB_DIR)/,$(notdir $(patsubst %.gz,%,$(call vt_libs,FF,$(CLOCK_TAG)))))
 DFF_LIB    := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(word 1,$(VT_LIST))_SS_nldm_220123.lib
 ADDER_MAP  ?= $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 BUFFER_CELL := BUFx2_ASAP7_75t_$(word 1,$(VT_TAGS)) A Y

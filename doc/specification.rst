@@ -541,7 +541,9 @@ them. Every macro stands so that all its pins lie on M4 tracks, and keeps a
 2 um halo free of cells. The west pins stay below the fallback banks.
 
 The pins follow the interfaces: fetch, redirect, ``core_clk`` and
-``core_reset_n`` on the north edge; the retire port on the south edge of
+``core_reset_n`` on the north edge, east of the fallback banks, so that
+their port buffers stand in full rows rather than in the channel between
+the banks; the retire port on the south edge of
 the west strip, so that its port buffers and the retire register, which are
 always-on cells, start next to always-on rows and never sit in switched
 ones; AHB-Lite, power control and test
@@ -565,8 +567,10 @@ Signals route on M1 to M7; M8 and M9 carry power only. One clock tree from
 behind the domain's clock gate on the boundary and an insertion delay of at
 most 350 ps at the slow corner to every sink, SRAM clock pins included.
 
-The tree is built from SLVT buffers (BUFx4, BUFx8 and BUFx12), which no
-other repair may use. The clock port and the trace clock gate each drive a
+The tree is built from SLVT buffers (BUFx4, BUFx8 and BUFx12). No repair
+before routing may use SLVT. After routing, the threshold-voltage swaps may
+take a cell on a path that misses setup to its SLVT twin, which has the
+same layout. The clock port and the trace clock gate each drive a
 BUFx12 placed at their pins, and the gate is fed by a buffer of its own
 from the port, so that the gated branch starts one level below the root.
 The SRAM clock pins are taken off the tree while it is built, because the

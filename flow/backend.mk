@@ -32,8 +32,12 @@ ROUTE_CLOCK_BOTTOM_LAYER ?= M4
 # bank row and in its channels was all horizontal while M7 stood at 3%
 ROUTE_LAYER_ADJUSTMENTS  ?= M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25
 ROUTE_END_ITERATION      ?= 64
-ROUTE_SLEW_MARGIN        ?= 20
+ROUTE_SLEW_MARGIN        ?= 35
 ROUTE_CAP_MARGIN         ?= 10
+# Setup margin at global route, whose wires read faster than the routed
+# ones: in run 09 the way compare read +1.3 ps there and -69 ps once routed
+# and extracted
+ROUTE_SETUP_MARGIN_PS    ?= 40
 
 # Threshold-voltage swaps on the routed database, with a setup margin
 ECO_SETUP_MARGIN_PS ?= 10
@@ -50,7 +54,7 @@ SCAN_SETTINGS   := $(call settings_of,SCAN_AON_CHAINS SCAN_TRACE_CHAINS SCAN_LOC
 CTS_SETTINGS    := $(call settings_of,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_MAX_INSERTION_PS CTS_DELAY_STEP_PS CTS_LATE_REGISTERS CTS_LATE_BUFFERS SETUP_STOP_PS)
 ROUTE_SETTINGS  := $(call settings_of,SETUP_STOP_PS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CLOCK_BOTTOM_LAYER \
-  ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN)
+  ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN_PS)
 ECO_SETUP_MARGIN := $(call settings_of,ECO_SETUP_MARGIN_PS)
 FINISH_SETTINGS := $(call settings_of,FILL_CELLS GDS_EMPTY_MACROS)
 VIEWS_SETTINGS  := $(call settings_of,VIEWS_DIR)
@@ -59,7 +63,7 @@ export SCAN_AON_CHAINS SCAN_TRACE_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_INSERTION_PS CTS_DELAY_STEP_PS
 export CTS_LATE_REGISTERS CTS_LATE_BUFFERS
 export SETUP_STOP_PS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CLOCK_BOTTOM_LAYER ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION
-export ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_SETUP_MARGIN_PS
+export ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN_PS ECO_SETUP_MARGIN_PS
 export FILL_CELLS GDS_EMPTY_MACROS VIEWS_DIR FLOW_HOME KLAYOUT
 
 .PHONY: scan cts route eco finish views
@@ -104,9 +108,16 @@ ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,eco $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN),$(ECO_INPUTS))
 
+# The resizer times each swapped cell's nets on global routes, which read
+# faster than the extracted wires, so each round starts from the last
+# round's database, timed on the extraction again
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
-	$(call run_stage,eco_choose,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)
-	$(call run_stage,eco,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
+	$(call run_stage,eco_choose_1,env ECO_ROUND=1 ECO_FROM=route.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)
+	$(call run_stage,eco_1,env ECO_ROUND=1 ECO_FROM=route.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
+	$(call run_stage,eco_choose_2,env ECO_ROUND=2 ECO_FROM=eco.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)
+	$(call run_stage,eco_2,env ECO_ROUND=2 ECO_FROM=eco.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
+	$(call run_stage,eco_choose_3,env ECO_ROUND=3 ECO_FROM=eco.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)
+	$(call run_stage,eco_3,env ECO_ROUND=3 ECO_FROM=eco.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
 
 eco: $(BUILD)/eco.odb
 

@@ -24,9 +24,9 @@ MACRO_LIBS   := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).l
 CELL_LIB_STEMS := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz \
                   SEQ_%_220123.lib
 
-# Standard-cell Liberty files of every Vt at one corner (SS or FF)
-cell_libs = $(foreach tag,$(VT_TAGS),$(foreach stem,$(CELL_LIB_STEMS),\
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst _%_,_$(tag)VT_$(1)_nldm_,$(stem))))
+# Standard-cell Liberty files of one Vt, or of every Vt, at one corner (SS or FF)
+vt_libs = $(foreach stem,$(CELL_LIB_STEMS),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst _%_,_$(2)VT_$(1)_nldm_,$(stem)))
+cell_libs = $(foreach tag,$(VT_TAGS),$(call vt_libs,$(1),$(tag)))
 
 # Synthesis
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*

@@ -108,7 +108,7 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $sram_roots]"
 
 # Build the trees from the clock buffers, which the resizer may not use
-set clock_buffers [get_lib_cells "*/*_ASAP7_75t_$::env(CLOCK_TAG)"]
+set clock_buffers [get_lib_cells [lmap kind {BUF CKINV HB INV} {subst {*/${kind}*_ASAP7_75t_$::env(CLOCK_TAG)}}]]
 unset_dont_use $clock_buffers
 # Name the nets to build, so that no tree goes above the port and gate buffers
 # The gated branch is then not balanced by the tree builder, but by hand below.
@@ -338,6 +338,7 @@ assign_added_cells
 legalize_domains
 detailed_placement
 estimate_parasitics -placement
+reread_constraints
 
 set file [open $reports/cts_insertion.txt w]
 set worst [report_insertion $file "after the tree"]
@@ -364,8 +365,11 @@ if {$setup_wns < -$::env(SETUP_STOP_PS) && $setup_tns < -100 * $::env(SETUP_STOP
         $setup_wns $setup_tns]
 }
 
-# Repair slew and load, then setup and hold at both corners
+# Repair slew and load, the test controls included, then setup and hold at both corners
+set test_ports [get_ports {scan_enable test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 

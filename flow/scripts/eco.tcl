@@ -3,7 +3,7 @@
 # but for its implant, is swapped in, so that no cell or wire moves. A trial
 # that also resized and buffered changed 1,292 cells, and detailed routing
 # then started again from 23,354 markers.
-set input $::env(FLOW_DIR)/route.odb
+set input $::env(FLOW_DIR)/$::env(ECO_FROM)
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_propagated_clock [all_clocks]
@@ -16,10 +16,12 @@ proc read_extracted {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_dir/route.spef
     }
+    reread_constraints
 }
 read_extracted
-set file [open $reports/eco_timing.txt w]
-report_slack $file "detailed route, extracted"
+set round $::env(ECO_ROUND)
+set file [open $reports/eco_timing_$round.txt w]
+report_slack $file "round $round, before the swaps, extracted"
 
 # Note the worst hold slack, every cell's master and its place, and the routed nets
 set hold_floor [expr {min([sta::worst_slack_scene [sta::find_scene fast] min], 0.0)}]
@@ -40,7 +42,7 @@ proc routed_nets {} {
 set routed [routed_nets]
 
 # Make the swaps that the resizer chose
-set swaps [open $flow_dir/eco_swaps.txt]
+set swaps [open $flow_dir/eco_swaps_$::env(ECO_ROUND).txt]
 foreach line [split [string trim [read $swaps]] "\n"] {
     if {$line eq ""} {
         continue
@@ -69,7 +71,7 @@ proc swapped_masters {} {
     return $swapped
 }
 set reverted 0
-for {set round 0} {$round < 20} {incr round} {
+for {set pass 0} {$pass < 20} {incr pass} {
     read_extracted
     set swapped [swapped_masters]
     set undo [dict create]
@@ -123,11 +125,12 @@ write_db $flow_dir/eco.odb
 
 # Time the repaired design
 read_extracted
-report_slack $file "threshold voltages swapped, extracted"
+report_slack $file "round $round, threshold voltages swapped, extracted"
 close $file
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -digits 1 \
     > $reports/eco_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded -digits 1 \
     > $reports/eco_hold_paths.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+file copy -force $reports/eco_timing_$round.txt $reports/eco_timing.txt
 puts [exec cat $reports/eco_timing.txt]

@@ -3,7 +3,7 @@
 # which it needs, and this session writes only their list. In a trial that
 # wrote its database, that database extracted to 5% less wire; without
 # global routing the resizer crashed on its first swap.
-set input $::env(FLOW_DIR)/route.odb
+set input $::env(FLOW_DIR)/$::env(ECO_FROM)
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_propagated_clock [all_clocks]
@@ -17,6 +17,7 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/route.spef
 }
+reread_constraints
 
 # Note every cell's master
 set before [dict create]
@@ -24,13 +25,18 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Let the swaps reach SLVT, which the repairs before routing leave to the
+# clock tree
+unset_dont_use [get_lib_cells "*/*_ASAP7_75t_$::env(CLOCK_TAG)"]
+set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*} $::env(SYNTH_DONT_USE)]
+
 # Swap threshold voltages on the paths that miss setup
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
     -repair_tns 100
 
 # Write the swaps to a threshold-voltage twin, and drop any other change
 # The resizer sized a cell up in one run even with only vt_swap asked for.
-set file [open $flow_dir/eco_swaps.txt w]
+set file [open $flow_dir/eco_swaps_$::env(ECO_ROUND).txt w]
 set count 0
 set dropped 0
 foreach inst [$block getInsts] {

@@ -99,6 +99,13 @@ proc route_markers {report} {
     return $count
 }
 
+# Read the constraints again once the wires' parasitics are in, since the
+# port budgets count from the mean clock arrival measured as the SDC is read
+proc reread_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
 # Route in detail and write NAME.odb, or NAME_failed.odb where markers or
 # opens are left, then time the wires on parasitics extracted into NAME.spef
 # Extraction comes after the database is written, since it drops the router's patches.
@@ -119,5 +126,6 @@ proc route_in_detail {name} {
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_dir/$name.spef
     }
+    reread_constraints
     return [list $violations $unrouted]
 }

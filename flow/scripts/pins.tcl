@@ -40,7 +40,19 @@ foreach bterm [$block getBTerms] {
 
 # Keep the clock at the middle of the north edge
 set_io_pin_constraint -pin_names $clock_ports -region [format "top:%.2f-%.2f" [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
-set_io_pin_constraint -pin_names $north_ports -region top:*
+
+# Keep the north pins east of the fallback banks. Over them, their port
+# buffers crowded into the channel between the banks, where the VSS drop
+# peaked in run 09 (2.68%, 2.11% with those buffers' power left out).
+set north_start [expr {[$core xMin] / double($dbu)}]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$core yMax] - [$box yMax] < 5 * $dbu} {
+        set north_start [expr {max($north_start, [$box xMax] / double($dbu) + 4.0)}]
+    }
+}
+set_io_pin_constraint -pin_names $north_ports \
+    -region [format "top:%.2f-%.2f" $north_start [expr {[$core xMax] / double($dbu)}]]
 
 # Put the retire stream under the west always-on strip, so that its first
 # registers and buffers stay on the always-on supply

@@ -40,6 +40,7 @@ file delete $reports/route_congestion.rpt $reports/route_congestion_design.rpt $
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 30 -verbose
 set file [open $reports/route_timing.txt w]
 estimate_parasitics -global_routing
+reread_constraints
 report_slack $file "global route"
 
 # Stop before detailed routing when setup is far beyond what repair
@@ -56,13 +57,19 @@ if {$setup_wns < -$::env(SETUP_STOP_PS) && $setup_tns < -100 * $::env(SETUP_STOP
 
 # Repair slew, load and timing on the routed wires, then route the moved cells again
 # Slew and load keep a margin, since detailed routing lengthens the wires.
+# The test controls are freed from their case analysis meanwhile, because
+# repair_design leaves constant nets alone, and in run 09 the scan enable's
+# nets reached 0.35 ns of slew once routed.
+set test_ports [get_ports {scan_enable test_mode}]
+unset_case_analysis $test_ports
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+set_case_analysis 0 $test_ports
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 global_route -start_incremental
 legalize

@@ -360,11 +360,22 @@ proc join_pin {iterm net} {
     $iterm connect $net
 }
 
+# Place a port buffer between two nets, at the port
+proc add_port_buffer {bterm input_net output_net} {
+    global block buffer_master
+    set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_[regsub -all {\W} [$bterm getName] _]"]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    lassign [port_center $bterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # Put the chain's last flop on the data input of the gate that drives its
 # scan output port: an isolation clamp for the trace chains, a test-mode gate
 # for the always-on ones. The netlist ties those inputs low.
 proc drive_port {port_name source_net} {
-    global block buffer_master
+    global block
     set bterm [$block findBTerm $port_name]
     set port_net [$bterm getNet]
     set driver [driver_of $port_net]
@@ -389,26 +400,34 @@ proc drive_port {port_name source_net} {
         set gate [$driver getInst]
         append story " <- [[$gate getMaster] getName] [$gate getName]"
         join_pin [$gate findITerm A] $source_net
-        return "$story; gate data input rewired"
+        append story "; gate data input rewired"
+
+        # Buffer the port, which placement left alone while the gate's data input was tied
+        if {$port_net eq [$bterm getNet]} {
+            if {[llength [$port_net getITerms]] != 1} {
+                error "$port_name shares its net with other pins"
+            }
+            set inner [odb::dbNet_create $block "[regsub -all {\W} $port_name _]_gated"]
+            $driver disconnect
+            $driver connect $inner
+            add_port_buffer $bterm $inner $port_net
+            append story "; new port buffer"
+        }
+        return $story
     }
     if {$driver ne ""} {
         set inst [$driver getInst]
         append story " <- [[$inst getMaster] getName] [$inst getName]"
         $driver disconnect
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_[regsub -all {\W} $port_name _]"]
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm Y] connect $port_net
-    lassign [port_center $bterm] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    add_port_buffer $bterm $source_net $port_net
     return "$story; new port buffer"
 }
 
 # Stitch a chain from its scan input port through its flops
 # Find the net behind the scan input's port buffer, adding the buffer if the port has none
 proc port_input_net {port_name} {
-    global block buffer_master
+    global block
     set bterm [$block findBTerm $port_name]
     set net [$bterm getNet]
     set loads [$net getITerms]
@@ -422,13 +441,8 @@ proc port_input_net {port_name} {
     if {[llength $loads]} {
         error "scan input $port_name already drives [llength $loads] pins"
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_[regsub -all {\W} $port_name _]"]
-    [$buffer findITerm A] connect $net
     set buffered [odb::dbNet_create $block "[regsub -all {\W} $port_name _]_buffered"]
-    [$buffer findITerm Y] connect $buffered
-    lassign [port_center $bterm] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    add_port_buffer $bterm $net $buffered
     return $buffered
 }
 
@@ -461,7 +475,7 @@ set file [open $reports/scan_stitch.log w]
 for {set i 0} {$i < $aon_chains} {incr i} {
     lassign [stitch [lindex $aon_plan $i] "scan_aon_in\[$i\]" aon_$i] end latches
     set story [drive_port "scan_aon_out\[$i\]" $end]
-    if {![string match "*u_scan_output_gate.*gate data input rewired" $story]} {
+    if {![string match "*u_scan_output_gate.*gate data input rewired*" $story]} {
         error "scan_aon_out\[$i\] is not driven by a test-mode gate: $story"
     }
     puts $file "scan_aon_out\[$i\]: $story; lockup latches $latches"
@@ -472,7 +486,7 @@ for {set i 0} {$i < $trace_chains} {incr i} {
 
     # The chain ends on the data input of the port's isolation clamp
     set story [drive_port "scan_trace_out\[$i\]" $end]
-    if {![string match "*u_isolation_clamp_scan.*gate data input rewired" $story]} {
+    if {![string match "*u_isolation_clamp_scan.*gate data input rewired*" $story]} {
         error "scan_trace_out\[$i\] is not driven by an isolation clamp: $story"
     }
     puts $file "scan_trace_out\[$i\]: $story"

@@ -82,7 +82,7 @@ floorplan and scan check (and that check once on a planted fault).
 | `make floorplan`, `make pdn` | floorplan and power grid databases |
 | `make place` | placed database with timing repair, reports and picture |
 | `make scan`, `make cts`, `make route` | stitched, clock tree and routed databases |
-| `make eco` | routed database with cells swapped to the other threshold voltage on failing setup paths |
+| `make eco` | routed database with the cells of failing setup paths swapped to a faster threshold voltage, SLVT included, in three rounds |
 | `make finish`, `make views` | filled database and GDS; LEF, Liberty per corner, netlist, SPEF, SDC in `build/views` |
 | `make bench` | the testbench runs under `signoff` |
 | `make signoff` | every stage to the views, the whole `signoff` run, then the project's own checks |
