@@ -150,6 +150,34 @@ def reference(prefix, path):
     return prefix + "." + ".".join(escaped(part) for part in path)
 
 
+# Clamp inputs: the one that the trace domain drives, through buffers, and the enable
+# The resizer may swap a clamp's two inputs, so they are found by their drivers.
+def clamp_inputs(top, clamps):
+    drivers = {}
+    for instance in top.instances:
+        for pin, net in instance.pins.items():
+            if net and is_output(instance.cell, pin):
+                drivers[net] = instance
+
+    def from_trace(net):
+        while net in drivers:
+            instance = drivers[net]
+            if instance.name.startswith(TRACE_DOMAIN + "/"):
+                return True
+            if not instance.cell.startswith(("BUF", "HB")) or "A" not in instance.pins:
+                return False
+            net = instance.pins["A"]
+        return False
+
+    inputs = {}
+    for name, instance, _ in clamps:
+        data = [pin for pin in ("A", "B") if from_trace(instance.pins[pin])]
+        if len(data) != 1:
+            sys.exit(f"netlist: clamp {name} has {len(data)} inputs driven from {TRACE_DOMAIN}, not one")
+        inputs[name] = (data[0], "B" if data[0] == "A" else "A")
+    return inputs
+
+
 # Power-off forces of the trace domain
 def write_power(arguments):
     modules = read_netlist(arguments.netlist)
@@ -170,6 +198,8 @@ def write_power(arguments):
     missing = [entry[2][0] for entry in clamps if "A" not in entry[1].pins or "B" not in entry[1].pins]
     if missing:
         sys.exit(f"netlist: clamps without both inputs: {missing[:4]}")
+    inputs = clamp_inputs(top, clamps)
+    swapped = sum(data == "B" for data, _ in inputs.values())
 
     prefix = arguments.prefix
     out = open(arguments.output, "w")
@@ -179,12 +209,12 @@ def write_power(arguments):
     out.write(f"localparam integer TRACE_MEMORIES = {len(memories)};\n\n")
 
     out.write("task force_trace_outputs;\n  begin\n")
-    for _, instance, path in clamps:
-        out.write(f"    force {reference(prefix, path)}.A = 1'bx;\n")
+    for name, instance, path in clamps:
+        out.write(f"    force {reference(prefix, path)}.{inputs[name][0]} = 1'bx;\n")
     out.write("  end\nendtask\n\n")
     out.write("task release_trace_outputs;\n  begin\n")
-    for _, instance, path in clamps:
-        out.write(f"    release {reference(prefix, path)}.A;\n")
+    for name, instance, path in clamps:
+        out.write(f"    release {reference(prefix, path)}.{inputs[name][0]};\n")
     out.write("  end\nendtask\n\n")
 
     # A change on a cell's timing-check notifier sets its state unknown
@@ -201,8 +231,9 @@ def write_power(arguments):
 
     output_pins = {"DFF": "QN", "SDF": "QN", "DHL": "Q", "DLL": "Q"}
     out.write("function integer unknown_trace_outputs;\n  input dummy;\n  begin\n    unknown_trace_outputs = 0;\n")
-    for _, instance, path in clamps:
-        out.write(f"    unknown_trace_outputs = unknown_trace_outputs + ({reference(prefix, path)}.A === 1'bx);\n")
+    for name, instance, path in clamps:
+        data = inputs[name][0]
+        out.write(f"    unknown_trace_outputs = unknown_trace_outputs + ({reference(prefix, path)}.{data} === 1'bx);\n")
     out.write("  end\nendfunction\n\n")
     out.write("function integer unknown_trace_flops;\n  input dummy;\n  begin\n    unknown_trace_flops = 0;\n")
     for instance, path in flops:
@@ -218,8 +249,8 @@ def write_power(arguments):
         out.write(f"    release {reference(prefix, path)}.{output_pins[instance.cell[:3]]};\n")
     out.write("  end\nendtask\n")
     out.close()
-    print(f"netlist: {len(clamps)} isolation clamps, {len(flops)} trace flops and {len(memories)} trace memories "
-          f"found in {arguments.netlist}")
+    print(f"netlist: {len(clamps)} isolation clamps ({swapped} with data on pin B), {len(flops)} trace flops and "
+          f"{len(memories)} trace memories found in {arguments.netlist}")
 
 
 # Scan chains
@@ -387,7 +418,9 @@ def write_fault(arguments):
     if arguments.open_clamp is not None:
         name = f"{arguments.clamp_instance}.bit_clamp[{arguments.open_clamp}].u_cell"
         target = [instance for instance in top.instances if instance.name == name]
-        pin = "B"
+        if len(target) != 1:
+            sys.exit("netlist: fault target not found")
+        pin = clamp_inputs(top, [(name, target[0], [name])])[name][1]
         value = "1'b1"
         story = f"clamp {name} enable tied open"
     else:
