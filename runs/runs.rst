@@ -100,3 +100,21 @@ the figure.
      - 0
      - 0 router markers, no judged DRC marker
      - 56.0% (cells, taps, macros), 40,376 cells at synthesis
+   * - 10 trials on the misses of run 09
+     - 21de3fe to b9253ef
+     - placement (new pins); three repair rounds on the routed database of run 09
+     - +2.0 at placement; +3.8 after the rounds on run 09
+     - 0.0
+     - +15.0 at placement
+     - \-
+     - \-
+     - 53.8% at the floorplan
+   * - 11 clean make signoff
+     - b9253ef, pending of f9812a8 for the second command run
+     - sign-off, every mode and corner
+     - +11.4 (func_on, SS)
+     - 0.0
+     - +5.4 (FF)
+     - 0
+     - 0 router markers, no judged DRC marker
+     - 56.3% (cells, taps, macros), 40,376 cells at synthesis

@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Placed design of run 09, supply meshes hidden](runs/place.png)
+![Placed design of run 11, supply meshes hidden](runs/place.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -26,37 +26,38 @@ that calls for it in its commit message.
 
 ## Targets and results
 
-Figures come from run 09 (`runs/09_clean_run_with_fixes.rst`), the flow
-of commit `d911ff8` with the repair stage of `597f07f`, and its whole
-`signoff` run. The design is **not signed off**: `signoff/pending` lists
-every check that fails, with its figure. Figures that rest on the SRAM
-models (timing, power and drop) are estimates, because the fakeram macros
-have abstract views and no power model.
+Figures come from run 11 (`runs/11_clean_signoff_run.rst`): one
+`make signoff` in a fresh clone of commit `b9253ef`, and the whole
+`signoff` run on its database with the pending rows of run 09 removed
+(commit `f9812a8`). Figures that rest on the SRAM models (timing, power
+and drop) are estimates, because the fakeram macros have typical-only
+timing views and no power model.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 2.0 cycles per trace | 2.0 | bench `test=workload` under `signoff` |
 | Redirect to prediction | at most 6 cycles | 4 | bench `test=redirect,paths` |
 | Trace predictions after power-good | at most 300 cycles | 278 in RTL and in the four-state netlist run | bench `test=power_cycle`, `make check-power-cycle` |
-| Size | about 50,000 instances (estimate) | 40,376 cells at synthesis | run 09 |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | -15.8 ps in func_on and func_iso (14 endpoints: the way compare across the bank row, and fetch_ready into the FTQ read pointer at -15.3 ps); shift met | run 09, `signoff` |
-| Hold slack, FF | 0 | -5.9 ps on one scan input path (`scan_trace_in[1]`) | run 09, `signoff` |
-| Outline | about 2:1 at 54% | 258.77 x 129.6 um core, 1.997:1; 53.8% with the synthesized cells, 56.0% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline` (run 09) |
-| SLVT share | at most 32% of cells | 1.1% of functional cells (475 of 45,190, clock buffers) | `make check-slvt` (run 09) |
-| Core clock insertion delay | at most 350 ps | 303.9 ps to the worst of 5,831 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival 325.8 ps) | `make check-insertion` (run 09) |
-| Static IR drop at peak | at most 2.4% per rail | VSS 2.68% (over), VDD and VDD_TRACE within; an estimate, the SRAMs have no power model | `signoff` (run 09) |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (two survivors listed in run 09, one proved equivalent in each set) | `signoff --only mutants` (run 09) |
-| Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff --only coverage` (run 09) |
+| Size | about 50,000 instances (estimate) | 40,376 cells at synthesis | run 11 |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +11.4 ps in func_on and func_iso; shift met | run 11, `signoff` |
+| Hold slack, FF | 0 | +5.4 ps | run 11, `signoff` |
+| Outline | about 2:1 at 54% | 258.77 x 129.6 um core, 1.997:1; 53.9% with the synthesized cells, 56.3% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline` (run 11) |
+| SLVT share | at most 32% of cells | 1.1% of functional cells (499 of 46,152: clock buffers and 13 swapped cells) | `make check-slvt` (run 11) |
+| Core clock insertion delay | at most 350 ps | 314.6 ps to the worst of 5,831 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival 337.0 ps) | `make check-insertion` (run 11) |
+| Static IR drop at peak | at most 2.4% per rail | VSS 1.95%, VDD 1.01%, VDD_TRACE 0.91%; an estimate, the SRAMs have no power model | `signoff` (run 11) |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (three survivors listed in run 11, one proved equivalent in each set) | `signoff` (run 11) |
+| Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff` (run 11) |
 
 The flow runs from RTL to a routed, filled database, its GDS and the
 hand-off views, with no router marker left, no global-route overflow and
 no DRC marker of a rule that stock blocks keep. The whole `signoff` run
-on run 09 passes 22 checks, rtl and DRC among them. It misses setup by
-15.8 ps and hold by 5.9 ps at one scan input, 29 pins over the slew limit
-at the slow corner, a port buffer on the 12 scan outputs, and IR drop on
-VSS. With the pending list of commit 563b49a the command ends SIGNOFF
-OPEN (26 checks pass). Power at the peak workload is 80.4 mW. The project's own checks all
-pass on run 09, each also failing on its planted fault.
+on run 11 ends **SIGNOFF PASS** (29 checks pass, five have nothing to
+judge), so nothing stands in a pending list. Power at the peak workload
+is 80.4 mW. The project's own checks all pass on the database of run 11,
+each also failing on its planted fault. The power-cycle check failed in
+the make run itself, because it forced the wrong input of a clamp whose
+inputs the resizer had swapped, and passed once it found the trace-domain
+input by its driver (see the run 11 record).
 
 ## Building and testing
 
