@@ -35,10 +35,14 @@ ROUTE_LAYER_ADJUSTMENTS  ?= M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25
 # where it was stopped after more than an hour in that iteration; the
 # iterations after the 32nd only cost time there
 ROUTE_END_ITERATION      ?= 32
-# Rounds of rip-up and reroute of the nets at the markers that the router's
-# own iterations leave, and the router's iterations in each
+# Rounds of repair of the markers that the router's own iterations leave,
+# the router's iterations in each, and how far from a marker cells are moved
+# apart (um) and by how many sites. Run 13's marker stood where a pin's
+# access met a supply via stack, with cells on both sides within 1 um.
 ROUTE_REPAIR_ROUNDS      ?= 2
 ROUTE_REPAIR_ITERATIONS  ?= 16
+ROUTE_REPAIR_REACH       ?= 1.0
+ROUTE_REPAIR_SHIFT       ?= 6
 ROUTE_SLEW_MARGIN        ?= 35
 ROUTE_CAP_MARGIN         ?= 10
 # Setup margin at global route, whose wires read faster than the extracted
@@ -65,7 +69,8 @@ SCAN_SETTINGS   := $(call settings_of,SCAN_AON_CHAINS SCAN_TRACE_CHAINS SCAN_LOC
 CTS_SETTINGS    := $(call settings_of,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_MAX_INSERTION_PS CTS_DELAY_STEP_PS CTS_LATE_REGISTERS CTS_LATE_BUFFERS SETUP_STOP_PS)
 ROUTE_SETTINGS  := $(call settings_of,SETUP_STOP_PS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CLOCK_BOTTOM_LAYER \
-  ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_ITERATIONS ROUTE_SLEW_MARGIN \
+  ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_ITERATIONS ROUTE_REPAIR_REACH ROUTE_REPAIR_SHIFT \
+  ROUTE_SLEW_MARGIN \
   ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN_PS)
 ECO_SETUP_MARGIN := $(call settings_of,ECO_SETUP_MARGIN_PS)
 FINISH_SETTINGS := $(call settings_of,FILL_CELLS GDS_EMPTY_MACROS)
@@ -75,7 +80,7 @@ export SCAN_AON_CHAINS SCAN_TRACE_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_INSERTION_PS CTS_DELAY_STEP_PS
 export CTS_LATE_REGISTERS CTS_LATE_BUFFERS
 export SETUP_STOP_PS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CLOCK_BOTTOM_LAYER ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION
-export ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_ITERATIONS
+export ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_ITERATIONS ROUTE_REPAIR_REACH ROUTE_REPAIR_SHIFT
 export ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN_PS ECO_SETUP_MARGIN_PS
 export FILL_CELLS GDS_EMPTY_MACROS VIEWS_DIR FLOW_HOME KLAYOUT
 
@@ -113,6 +118,12 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(call run_stage,route,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/route.tcl)
 
 route: $(BUILD)/route.odb
+
+# Repair the markers of a routed database that an earlier routing stage
+# left as route_failed.odb, and write route.odb from it
+.PHONY: route-repair
+route-repair:
+	$(call run_stage,route_repair,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_repair.tcl)
 
 # Threshold-voltage repair on the routed database
 ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)/eco_choose.tcl $(FLOW_SCRIPTS)/eco.tcl \

@@ -130,26 +130,29 @@ proc marker_nets {report} {
     return $nets
 }
 
-# Route in detail and write NAME.odb, or NAME_failed.odb where markers or
-# opens are left, then time the wires on parasitics extracted into NAME.spef
-# Extraction comes after the database is written, since it drops the router's patches.
-# Where the router's own iterations leave markers, the signal nets that
-# they name lose their wires and are routed again on their global guides,
-# in up to ROUTE_REPAIR_ROUNDS rounds; each round's report is kept, and the
-# router writes its markers every eight iterations (NAME_drc.rpt-8.rpt and on).
-proc route_in_detail {name} {
-    global reports flow_dir
-    detailed_route \
-        -output_drc $reports/${name}_drc.rpt \
-        -drc_report_iter_step 8 \
-        -droute_end_iter $::env(ROUTE_END_ITERATION) \
-        -verbose 1
-    set violations [route_markers $reports/${name}_drc.rpt]
+# Repair the markers that the router's own iterations leave, in up to
+# ROUTE_REPAIR_ROUNDS rounds, and return the markers left. Each round moves
+# the cells next to each marker apart, takes the wires off the nets that the
+# markers name and off every net of a moved cell, and routes them again on
+# their global guides. Run 13's last marker lay between a signal wire's pin
+# access and a supply via stack, and rip-up and reroute alone left it there.
+proc repair_route_markers {name violations} {
+    global reports
     for {set round 1} {$violations > 0 && $round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
-        set nets [marker_nets $reports/${name}_drc.rpt]
-        file copy -force $reports/${name}_drc.rpt $reports/${name}_drc_before_repair_$round.rpt
-        puts "Route repair round $round: $violations markers, [llength $nets] signal nets named:\
-            [lmap net [lrange $nets 0 19] {$net getName}]"
+        set report $reports/${name}_drc.rpt
+        file copy -force $report $reports/${name}_drc_before_repair_$round.rpt
+        set nets [marker_nets $report]
+        set moved [spread_at_markers $report]
+        foreach inst $moved {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
+                    lappend nets $net
+                }
+            }
+        }
+        puts "Route repair round $round: $violations markers, [llength $moved] cells moved,\
+            [llength $nets] nets to route again: [lmap net [lrange $nets 0 19] {$net getName}]"
         if {![llength $nets]} break
         foreach net $nets {
             set wire [$net getWire]
@@ -158,12 +161,91 @@ proc route_in_detail {name} {
             }
         }
         detailed_route \
-            -output_drc $reports/${name}_drc.rpt \
+            -output_drc $report \
             -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
             -verbose 1
-        set violations [route_markers $reports/${name}_drc.rpt]
+        set violations [route_markers $report]
         puts "Route repair round $round: $violations markers left"
     }
+    return $violations
+}
+
+# The boxes of the markers in a detailed router's report, in database units
+proc marker_boxes {report} {
+    global dbu
+    set boxes {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        }
+    }
+    close $file
+    return $boxes
+}
+
+# Move the cells within ROUTE_REPAIR_REACH um of each marker away from it by
+# ROUTE_REPAIR_SHIFT sites, legalize, and return every cell that moved
+proc spread_at_markers {report} {
+    global block dbu
+    set boxes [marker_boxes $report]
+    set reach [expr {round($::env(ROUTE_REPAIR_REACH) * $dbu)}]
+    set site [[lindex [$block getRows] 0] getSite]
+    set shift [expr {$::env(ROUTE_REPAIR_SHIFT) * [$site getWidth]}]
+    set cells {}
+    foreach inst [$block getInsts] {
+        set type [[$inst getMaster] getType]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![string match CORE* $type]
+            || $type in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        lappend cells $inst
+        dict set before $inst [$inst getLocation]
+    }
+
+    # Shift each nearby cell to the side of the marker that it already lies on
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set middle [expr {($x0 + $x1) / 2}]
+        foreach inst $cells {
+            set cell [$inst getBBox]
+            if {[$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach
+                || [$cell yMax] < $y0 - $reach || [$cell yMin] > $y1 + $reach} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set step [expr {([$cell xMin] + [$cell xMax]) / 2 < $middle ? -$shift : $shift}]
+            $inst setLocation [expr {$x + $step}] $y
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+
+    set moved {}
+    foreach inst $cells {
+        if {[$inst getLocation] ne [dict get $before $inst]} {
+            lappend moved $inst
+        }
+    }
+    return $moved
+}
+
+# Route in detail and write NAME.odb, or NAME_failed.odb where markers or
+# opens are left, then time the wires on parasitics extracted into NAME.spef
+# Extraction comes after the database is written, since it drops the router's patches.
+# The router writes its markers every eight iterations (NAME_drc.rpt-8.rpt
+# and on). With repair_only set, the routed database's markers, as its last
+# report lists them, are repaired without routing it again.
+proc route_in_detail {name {repair_only 0}} {
+    global reports flow_dir
+    if {!$repair_only} {
+        detailed_route \
+            -output_drc $reports/${name}_drc.rpt \
+            -drc_report_iter_step 8 \
+            -droute_end_iter $::env(ROUTE_END_ITERATION) \
+            -verbose 1
+    }
+    set violations [repair_route_markers $name [route_markers $reports/${name}_drc.rpt]]
     check_antennas -report_file $reports/${name}_antennas.rpt
     set unrouted [expr {![design_is_routed]}]
     write_db $flow_dir/[expr {$violations == 0 && !$unrouted ? "$name.odb" : "${name}_failed.odb"}]

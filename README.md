@@ -121,6 +121,7 @@ HOME and `THREADS=4`, alone on the machine, it passed in 17 min 29 s
 | `make floorplan`, `make pdn` | floorplan and power grid databases |
 | `make place` | placed database with timing repair, reports and picture |
 | `make scan`, `make cts`, `make route` | stitched, clock tree and routed databases |
+| `make route-repair` | routed database from a `route_failed.odb` that an earlier routing stage left: the cells at its markers moved apart and their nets routed again |
 | `make eco` | routed database with the cells of failing setup paths swapped to a faster threshold voltage, SLVT included, in three rounds |
 | `make finish`, `make views` | filled database, GDS and picture; in `build/views` the GDS, LEF, netlist, UPF, SPEF per corner, one resolved SDC per mode and a Liberty timing model per mode and corner |
 | `make bench` | the testbench runs under `signoff` |
