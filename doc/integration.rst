@@ -13,10 +13,10 @@ Ports, registers and behaviour are given in the Next-fetch predictor interface
 and the Next-fetch predictor specification. This guide gives what you need to
 place, power, clock, reset and test the block in the chip. Every figure names
 the run it comes from. Run 11 is the last full run, a clean ``make signoff``
-that ended in SIGNOFF PASS. The release run (run 12) stopped in detailed
-routing, so the views as this guide describes them (a model per mode, the
-model check) have not yet been built on a routed database. What depends on
-them is marked open.
+that ended in SIGNOFF PASS. The two release attempts (runs 12 and 13)
+stopped in detailed routing, so the views as this guide describes them (a
+model per mode, the model check) have not yet been built by a clean run.
+What depends on them is marked open.
 
 Views
 -----

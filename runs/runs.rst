@@ -127,3 +127,12 @@ the figure.
      - 0
      - 1 router marker
      - utilization 0.5383 at the floorplan, fixed outline
+   * - 13 release run, stopped by a marker at a supply via stack
+     - 6f21fed
+     - detailed route, three markers after two repair rounds
+     - \-15.2 extracted (\+22.3 at global route)
+     - \-0.022
+     - +4.1 extracted (FF)
+     - 0
+     - 3 router markers
+     - utilization 0.5383 at the floorplan, fixed outline

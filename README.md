@@ -29,21 +29,21 @@ that calls for it in its commit message.
 
 ## Release status
 
-Release 1.0 is not yet made. Its run (run 12,
-`runs/12_release_run_stopped_in_routing.rst`), one `make signoff` in a
-fresh clone of commit `9d95f33`, was stopped in detailed routing, where
-the router kept one marker from its 13th iteration to its 49th; it wrote
-no routed database, views or sign-off result. The routing stage now rips
-up the nets at markers that the router leaves and routes them again, in up
-to two rounds; that step has been tried on a small example block only. The
-last signed-off database is run 11's, and the figures below are from it.
-The timing model check and the views per mode have not yet run on a routed
-database.
+Release 1.0 is not yet made. Its second attempt (run 13,
+`runs/13_release_run_marker_at_supply_stack.rst`), one `make signoff` in a
+fresh clone of commit `6f21fed`, stopped in the routing stage, as run 12
+did: the router kept one marker where a pin's access met a supply via
+stack north of trace bank 4, and rip-up and reroute of the named nets did
+not clear it. The routing stage's repair rounds now move the cells at each
+marker apart before the nets are routed again; on run 13's database that
+left no marker in one round. The last signed-off database is run 11's, and
+the figures below are from it.
 
 ### Open items
 
-- Release 1.0: one clean `make signoff` from a fresh clone, now with the
-  route repair rounds, which have not run on this block.
+- Release 1.0: one clean `make signoff` from a fresh clone, with the
+  routing stage's new repair rounds, which have run on this block only
+  through `make route-repair` on run 13's failed database.
 - The timing model check in its present form (both sides without the
   input driving cells) and the views per mode have not run on a routed
   database. The models carry one clock-to-output arc per output, from its
