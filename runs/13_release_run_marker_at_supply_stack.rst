@@ -118,12 +118,56 @@ below, in the same clone, to try the threshold-voltage swaps, finishing,
 views, timing model check and the ``signoff`` run ahead of the release
 run.
 
+Global-route correlation
+------------------------
+
+``flow/scripts/route_correlation.tcl`` on the repaired ``route.odb``, before
+the threshold-voltage swaps, and ``flow/scripts/route_correlation.py`` on
+its tables. Offset is extracted minus global-route slack, in ps, over the
+200 endpoints with the worst extracted slack:
+
+=============================  =====  ======  ======  ======  =========
+Endpoints                      Count  Mean    SD      Worst   95% above
+=============================  =====  ======  ======  ======  =========
+all, setup, slow               200    -34.0   22.8    -82.0   -72.1
+access-cycle ``hit_*``         100    -53.1   13.3    -82.0   -76.1
+FTQ store                      38     -20.2   12.3    -54.7   -43.7
+FTQ head and pointers          39     -11.4   9.5     -38.1   -31.3
+trace bank address             22     -12.5   10.2    -34.9   -29.2
+all, hold, fast                200    -2.2    2.5     -14.3   -7.5
+=============================  =====  ======  ======  ======  =========
+
+The worst extracted endpoint, ``u_trace_domain/hit_next_low[23]``, read
++65.3 ps on global routes and -16.7 ps extracted. Against run 11's table
+the mean offset moved from -29.9 to -34.0 ps and the 95% figure from -62.8
+to -72.1 ps, so the 63 ps margin that run 11's table gave was 9 ps short
+here, and the threshold-voltage swaps closed the rest (below). The global
+route of this session left 126 nets without a route to one of their pins
+(EST-0026), among them nets of cells that the repair moved, so a few
+endpoints' global-route figures rest on incomplete routes. The margin is
+left at 63 ps, because one table more does not show whether the offset
+grows with the margin that the resizer is given.
+
 Later stages on the repaired database
 -------------------------------------
 
 ``make finish views`` started on it at 23:25 in the same clone of commit
 6f21fed, with 12 threads, and the global-route correlation beside it with 3.
-Their outcome is not recorded here yet.
+
+============================  ==============================================
+Stage                         Result
+============================  ==============================================
+threshold-voltage swaps       6, 1 and 0 cells in three rounds: -16.7,
+                              +5.9, then +17.2 ps setup at SS; hold +4.5 ps
+                              at FF; 17 min 3 s
+finish                        443,076 instances in the database and in the
+                              stream; 133 s
+views                         design views 41 s, resolved SDC 83 to 115 s
+                              a mode
+============================  ==============================================
+
+Against run 11 (+11.4 ps setup and +5.4 ps hold after its swaps), setup
+ends 5.8 ps better and hold 0.9 ps worse.
 
 CI
 --

@@ -34,13 +34,15 @@ if [ ! -f build/views/next_fetch_predictor.v ]; then
 fi
 check bumps make check-bumps
 
-# Run the command whole; with RECORD=1 it renews runs/signoff.csv
+# Run the command whole in the background, beside the own checks, which
+# take one or two threads each; with RECORD=1 it renews runs/signoff.csv
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
     record=(--record)
 fi
-check command signoff run "$config" -j "$threads" --out build/signoff/full "${record[@]}"
-grep "^SIGNOFF" "$out/command.log"
+echo "[signoff] command: running in the background"
+signoff run "$config" -j "$threads" --out build/signoff/full "${record[@]}" > "$out/command.log" 2>&1 &
+command_pid=$!
 
 # Run the project's own checks, each beside its planted fault
 for name in floorplan outline slvt insertion model control-x power-cycle scan-shift; do
@@ -49,7 +51,18 @@ for name in floorplan outline slvt insertion model control-x power-cycle scan-sh
 done
 
 # Prove the surviving mutants equal to the original, beside their faults
-check formal make -j4 formal-mutants
+check formal make -j2 formal-mutants
+
+# Collect the command's verdict
+if wait "$command_pid"; then
+    echo "[signoff] command: pass"
+    passed=$((passed + 1))
+else
+    tail -n 25 "$out/command.log"
+    echo "[signoff] command: FAIL (log in $out/command.log)"
+    failed=$((failed + 1))
+fi
+grep "^SIGNOFF" "$out/command.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Placed design of run 11, supply meshes hidden](runs/place.png)
+![Routed and filled database of run 13 after make route-repair, not a release, supply meshes hidden](runs/final.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -54,8 +54,8 @@ the figures below are from it.
 - The proof of the sweep mutant over the whole trace domain is undecided
   after 9,000 s; its four-part proof holds, and the composition of the
   parts is argued, not proved.
-- The picture above is of run 11's placement; a picture of the routed
-  database comes with the release run.
+- The picture above is of run 13's routed database after
+  `make route-repair`; the release run's picture replaces it.
 - Timing, power and drop figures of the SRAMs rest on abstract macros and
   are estimates.
 
@@ -125,7 +125,7 @@ HOME and `THREADS=4`, alone on the machine, it passed in 17 min 29 s
 | `make eco` | routed database with the cells of failing setup paths swapped to a faster threshold voltage, SLVT included, in three rounds |
 | `make finish`, `make views` | filled database, GDS and picture; in `build/views` the GDS, LEF, netlist, UPF, SPEF per corner, one resolved SDC per mode and a Liberty timing model per mode and corner |
 | `make bench` | the testbench runs under `signoff` |
-| `make signoff` | every stage to the views, the whole `signoff` run, then the project's own checks |
+| `make signoff` | every stage to the views, then the whole `signoff` run beside the project's own checks and the mutant proofs |
 
 Each stage saves its database under `build/flow/` and reruns only when the
 content of its inputs changes. Results and records of runs are in `runs/`.
