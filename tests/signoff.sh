@@ -10,12 +10,10 @@ passed=0
 failed=0
 threads=${THREADS:-8}
 
-# Record one check's outcome
-check() {
+# Count one check's outcome from its exit status
+count() {
     local name=$1
-    shift
-    echo "[signoff] $name: running"
-    if "$@" > "$out/$name.log" 2>&1; then
+    if [ "$2" -eq 0 ]; then
         echo "[signoff] $name: pass"
         passed=$((passed + 1))
     else
@@ -23,6 +21,15 @@ check() {
         echo "[signoff] $name: FAIL (log in $out/$name.log)"
         failed=$((failed + 1))
     fi
+}
+
+# Run one check into its own log
+check() {
+    local name=$1
+    shift
+    echo "[signoff] $name: running"
+    "$@" > "$out/$name.log" 2>&1
+    count "$name" $?
 }
 
 # Build every stage, then stop if the flow did not reach the views
@@ -54,14 +61,8 @@ done
 check formal make -j2 formal-mutants
 
 # Collect the command's verdict
-if wait "$command_pid"; then
-    echo "[signoff] command: pass"
-    passed=$((passed + 1))
-else
-    tail -n 25 "$out/command.log"
-    echo "[signoff] command: FAIL (log in $out/command.log)"
-    failed=$((failed + 1))
-fi
+wait "$command_pid"
+count command $?
 grep "^SIGNOFF" "$out/command.log"
 
 echo "$passed passed, $failed failed"
