@@ -101,11 +101,12 @@ held at isolate. Each mode's model is written in a session of its own.
 
 The model check times the func_on models against the routed block, port by
 port at both corners, both sides without the derates and without the input
-driving cells. **Open: it has not yet run on a routed database in this
-form.** An earlier form of it, which timed the block with the driving cells
-and the model without them, found the ``redirect_*`` setup arcs 15 ps
-optimistic and their hold arcs 11 ps pessimistic at the slow corner against
-the block, the driver's slew being the likely cause.
+driving cells. On run 13's routed database (repaired after its routing
+stage, not a release) every input's setup and hold arc equalled the block's
+at both corners. **Open:** every output's setup slack read less on the model
+than on the block, by 33.8 to 34.6 ps at the slow corner and 14.3 ps at the
+fast one, so output timing from the models is pessimistic by that much. The
+cause is not yet found.
 
 Outline and pins
 ----------------

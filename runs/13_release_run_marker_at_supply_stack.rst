@@ -169,6 +169,76 @@ views                         design views 41 s, resolved SDC 83 to 115 s
 Against run 11 (+11.4 ps setup and +5.4 ps hold after its swaps), setup
 ends 5.8 ps better and hold 0.9 ps worse.
 
+Then ``RECORD=0 THREADS=12 bash tests/signoff.sh`` in the same clone, with
+the script of commit bce12b3 (the command beside the own checks), started
+at 23:59. The command took 1,190 s::
+
+    FAIL  clocks       22 of 24 items passed, 1098 s
+            fail port_skew/func_on/SS/core_clk: 0.055574 ns (at most 0.05555), u_ftq.head_target1_q[26]$_DFFE_PP_/CLK at 0.3117, mean 0.2561; 1 of 527 port registers over
+            fail port_skew/func_iso/SS/core_clk: 0.055574 ns (at most 0.05555), ...
+    FAIL  record       20 of 21 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect
+    SIGNOFF FAIL next_fetch_predictor (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check fails only because this run did not record (RECORD=0),
+and runs/signoff.csv of run 11 predates the aspect goal. The port skew
+is a real miss by 0.024 ps: one of the FTQ head registers that the tree
+clocks late on purpose arrives 55.57 ps after the mean clock arrival at
+the port registers, against 55.55 ps allowed (run 11: 55.3 ps). It holds
+at TT and FF (42.5 and 36.1 ps).
+
+==================  ===========================  ================================
+Check               Run 11                       Run 13, repaired database
+==================  ===========================  ================================
+setup, SS           +11.4 ps                     +17.2 ps
+hold, FF            +5.4 ps                      +3.3 ps
+output setup, SS    \-                           +137.7 ps (``fetch_history[3]``)
+port skew, SS       55.3 ps                      55.57 ps (limit 55.55)
+IR drop, VSS        1.95%                        1.95%
+IR drop, VDD        1.01%                        1.01%
+IR drop, VDD_TRACE  0.91%                        0.91%
+power               80.4 mW                      80.4 mW
+mutants             28 of 30, 19 of 20           28 of 30, 19 of 20
+coverage            98.4% lines, 98.8% branches  98.4% lines, 98.8% branches
+==================  ===========================  ================================
+
+The other checks passed, among them drc (on 76 of 378 windows), lvs,
+equiv, gatesim, crossings, electrical and ir.
+
+Own checks
+----------
+
+Every own check but the model check passed, each beside its planted
+fault: floorplan (53.9%, 616 pins on their sides, 5,908 scan flops),
+outline (1.997:1, 56.4%), SLVT (1.1% of functional cells, 493 of 46,197),
+insertion (313.5 ps worst of 5,831 sinks, late arrival 335.9 ps),
+control-x, power-cycle (278 resume cycles, no unknown output in 3,443
+core cycles) and scan-shift (12 chains, trace domain on, off and on
+again).
+
+The model check timed the ``func_on`` models against the routed block,
+both sides without derates and without the input driving cells, for the
+first time on a routed database. Every input arc equals the block's at
+both corners. Every output's setup slack reads less on the model::
+
+    group          check  corner    block    model difference  worst_port
+    ahb_outputs    setup  slow      945.5    911.8    -33.8  ahb_hrdata[8]
+    fetch_outputs  setup  slow      162.2    127.6    -34.6  fetch_history[3]
+    redirect       setup  slow      166.6    166.6      0.0
+    retire         hold   slow       62.6     62.6     -0.0  retire_record[161]
+    ahb_outputs    setup  fast     1060.0   1045.8    -14.3  ahb_hrdata[8]
+    fetch_outputs  setup  fast      413.2    399.5    -14.3  fetch_target1[10]
+    FAIL: 506 ports differ by more than 3 ps or are timed on one side only
+
+The model is pessimistic on every output, by about 34 ps at the slow
+corner and 14 ps at the fast one, so a chip-level timing of the outputs
+from it is safe but loses that much. The cause was not found in this
+session. The inputs, whose arcs also carry the clock tree, agree exactly,
+so the clock side is alike on both. The difference lies on the output
+side, where the model's output pin also carries a capacitance of 0.39 fF
+that the port does not. Its planted fault (the fast model at the slow
+corner) failed as it must. This stands as a listed miss in signoff/pending.
+
 CI
 --
 
@@ -179,6 +249,11 @@ threads): 5 passed, 0 failed, 1,156 s.
 What is left
 ------------
 
+* The port skew of the late-clocked FTQ head registers at SS, 0.024 ps
+  over in this database and 0.3 ps under in run 11: the tree's late
+  leaves need a margin below the limit, or a repair after routing.
+* The output arcs of the timing model, 34 ps (SS) and 14 ps (FF) more
+  pessimistic than the block.
 * The release run, from a fresh clone, with the new repair rounds in the
   routing stage. In run 13 the router took 1 h 42 min to its 32nd
   iteration and each repair round about an hour, so the release run needs

@@ -36,18 +36,30 @@ did: the router kept one marker where a pin's access met a supply via
 stack north of trace bank 4, and rip-up and reroute of the named nets did
 not clear it. The routing stage's repair rounds now move the cells at each
 marker apart before the nets are routed again; on run 13's database that
-left no marker in one round. The last signed-off database is run 11's, and
-the figures below are from it.
+left no marker in one round. The later stages and the whole `signoff` run
+then ran on that repaired database (not a release, since the make did not
+route it): SIGNOFF FAIL on one port skew, 55.57 ps against 55.55 ps at SS,
+besides the record check that a run without `--record` fails; setup
++17.2 ps, hold +3.3 ps, every other check passed. The timing model check
+failed there (outputs 34 ps pessimistic at SS). Both stand in
+`signoff/pending`. The last signed-off database is run 11's, and the
+figures below are from it.
 
 ### Open items
 
 - Release 1.0: one clean `make signoff` from a fresh clone, with the
   routing stage's new repair rounds, which have run on this block only
   through `make route-repair` on run 13's failed database.
-- The timing model check in its present form (both sides without the
-  input driving cells) and the views per mode have not run on a routed
-  database. The models carry one clock-to-output arc per output, from its
-  longest path, so output hold is not in them (`doc/integration.rst`).
+- Port skew at SS: the latest of the FTQ head registers, which the tree
+  clocks late on purpose, arrives 55.57 ps after the mean (limit
+  55.55 ps) on run 13's repaired database, 55.3 ps in run 11. The late
+  leaves keep no margin below the limit.
+- The timing model check: on run 13's repaired database every input arc
+  of the `func_on` models equals the block's, and every output's setup
+  reads 34 ps (SS) and 14 ps (FF) less slack on the model than on the
+  block; the cause is not found. The models carry one clock-to-output arc
+  per output, from its longest path, so output hold is not in them
+  (`doc/integration.rst`).
 - Register-level clock gating is only the trace domain's gate. The FTQ and
   the other register groups that load on an enable are not gated, and the
   power at the peak workload (80.4 mW in run 11) includes their clocks.
@@ -83,11 +95,12 @@ timing views and no power model.
 | Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors proved equal to the original RTL by `make formal-mutants`, the sweep mutant in four parts whose composition is argued, not proved (run 12 record) | `signoff` (run 11) |
 | Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff` (run 11) |
 
-The flow runs from RTL to a routed, filled database, its GDS and the
-hand-off views, with no router marker left, no global-route overflow and
-no DRC marker of a rule that stock blocks keep. The whole `signoff` run
-on run 11 ends **SIGNOFF PASS** (29 checks pass, five have nothing to
-judge), so nothing stands in a pending list. Power at the peak workload
+In run 11 the flow ran from RTL to a routed, filled database, its GDS and
+the hand-off views, with no router marker left, no global-route overflow
+and no DRC marker of a rule that stock blocks keep, and the whole `signoff`
+run on it ended **SIGNOFF PASS** (29 checks pass, five have nothing to
+judge). The two misses of run 13's repaired database stand in
+`signoff/pending`. Power at the peak workload
 is 80.4 mW. The project's own checks all pass on the database of run 11,
 each also failing on its planted fault. The power-cycle check failed in
 the make run itself, because it forced the wrong input of a clamp whose
