@@ -239,6 +239,13 @@ side, where the model's output pin also carries a capacitance of 0.39 fF
 that the port does not. Its planted fault (the fast model at the slow
 corner) failed as it must. This stands as a listed miss in signoff/pending.
 
+``make -j2 formal-mutants`` ran beside the checks, 9 min 49 s: every
+proof held and every fault was caught (fill_s22 proved in 192 s, fill_s99
+374, arbiter_s9 1, bank_pair 76, select_s9 4, engine_s9 37; the six fault
+copies failed in 0 to 279 s). The script ended with "18 passed, 2
+failed" (the command and the model check), 34 minutes after it started:
+the command took 20 minutes, the own checks 24 and the proofs 10 more.
+
 CI
 --
 
