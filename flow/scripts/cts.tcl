@@ -320,6 +320,7 @@ foreach inst [$block getInsts] {
             error "[$inst getName] has no clock pin on a net"
         }
         dict lappend late_pins [[$pin getNet] getName] [string map {\\ ""} "[$inst getName]/CLK"]
+        dict lappend late_registers [[$pin getNet] getName] $inst
     }
 }
 if {[dict size $late_pins] == 0} {
@@ -338,6 +339,82 @@ assign_added_cells
 legalize_domains
 detailed_placement
 estimate_parasitics -placement
+
+# Take the last late buffer off each leaf whose registers arrive more than
+# CTS_LATE_LIMIT_PS after the mean clock arrival at any corner
+# Sign-off holds every register on a port path within 5% of the period of
+# that mean. Routing moved these registers by up to 5.5 ps against the tree's
+# estimate in run 13, so the limit stays about twice that below 55.55 ps.
+proc late_offsets {late_pins} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set latency [dict create]
+    dict for {pin corners} $pins {
+        dict set latency [get_full_name $pin] $corners
+    }
+    set offsets [dict create]
+    dict for {net names} $late_pins {
+        set offset {}
+        foreach name $names {
+            dict for {corner time} [dict get $latency $name] {
+                lappend offset [expr {($time - [dict get $means $corner]) * 1e12}]
+            }
+        }
+        dict set offsets $net [tcl::mathfunc::max {*}$offset]
+    }
+    return $offsets
+}
+
+# The late buffer that drives a clock pin, if any
+proc late_buffer {inst term} {
+    set driver [driver_of [[$inst findITerm $term] getNet]]
+    if {$driver ne "" && [string match clkbuf_late_* [[$driver getInst] getName]]} {
+        return [$driver getInst]
+    }
+    return ""
+}
+
+proc remove_clock_buffer {buffer} {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
+while 1 {
+    set removed 0
+    dict for {net offset} [late_offsets $late_pins] {
+        set buffer [late_buffer [lindex [dict get $late_registers $net] 0] CLK]
+        if {$offset > $::env(CTS_LATE_LIMIT_PS) && $buffer ne ""} {
+            remove_clock_buffer $buffer
+            incr removed
+        }
+    }
+    if {$removed == 0} {
+        break
+    }
+    puts "Late clock buffers removed: $removed"
+    estimate_parasitics -placement
+}
+
+# Report each late leaf
+set file [open $reports/cts_late_clocks.txt w]
+puts $file [format "%-28s %9s %9s %9s" "leaf net" registers buffers "late ps"]
+dict for {net offset} [late_offsets $late_pins] {
+    set buffers 0
+    set register [lindex [dict get $late_registers $net] 0]
+    for {set buffer [late_buffer $register CLK]} {$buffer ne ""} {set buffer [late_buffer $buffer A]} {
+        incr buffers
+    }
+    puts $file [format "%-28s %9d %9d %9.1f" $net [llength [dict get $late_pins $net]] $buffers $offset]
+}
+puts $file [format "limit %s ps after the mean clock arrival, at both corners" $::env(CTS_LATE_LIMIT_PS)]
+close $file
 reread_constraints
 
 set file [open $reports/cts_insertion.txt w]

@@ -304,24 +304,37 @@ foreach lib [concat $libs $::env(MACRO_LIBS)] {
 read_db $flow_dir/final.odb
 read_spef $views/${design}_$corner.spef
 
-# Leave the input drivers out of the timing model, which would otherwise
-# count the clock port's driving cell into every arc
+# Leave the input drivers and the output loads out of the timing model
+# The clock port's driving cell would otherwise count into every arc, and
+# the load tables would count the output load twice. An output load read
+# and then set to zero still stood in the clock-to-output delays (34 ps
+# more at the slow corner on run 13's views), so the loads are never read.
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
+rename set_load set_load_skipped
+set skipped_loads {}
+proc set_load {args} {
+    lappend ::skipped_loads $args
+}
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell ""
 rename set_driving_cell_skipped set_driving_cell
+rename set_load ""
+rename set_load_skipped set_load
 set_propagated_clock [all_clocks]
 
-# Write the model without the source latency, and without the output
-# loads, which the model's load tables would otherwise count twice
+# Write the model without the source latency
 set_clock_latency -source 0 [all_clocks]
-set_load 0 [all_outputs]
 write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
 puts "Timing model written to $views/${design}_${mode}_$corner.lib"
 if {$mode ne $::env(SDC_MODE)} {
     exit
+}
+
+# Restore the output loads for the block's own figures
+foreach arguments $skipped_loads {
+    set_load {*}$arguments
 }
 
 # Record the corner's slack and the core clock's insertion delay at the

@@ -41,9 +41,9 @@ then ran on that repaired database (not a release, since the make did not
 route it): SIGNOFF FAIL on one port skew, 55.57 ps against 55.55 ps at SS,
 besides the record check that a run without `--record` fails; setup
 +17.2 ps, hold +3.3 ps, every other check passed. The timing model check
-failed there (outputs 34 ps pessimistic at SS). Both stand in
-`signoff/pending`. The last signed-off database is run 11's, and the
-figures below are from it.
+failed there (outputs 34 ps pessimistic at SS). Both have fixes in the
+flow that the next release run is to show (open items below). The last
+signed-off database is run 11's, and the figures below are from it.
 
 ### Open items
 
@@ -51,15 +51,20 @@ figures below are from it.
   routing stage's new repair rounds, which have run on this block only
   through `make route-repair` on run 13's failed database.
 - Port skew at SS: the latest of the FTQ head registers, which the tree
-  clocks late on purpose, arrives 55.57 ps after the mean (limit
-  55.55 ps) on run 13's repaired database, 55.3 ps in run 11. The late
-  leaves keep no margin below the limit.
-- The timing model check: on run 13's repaired database every input arc
-  of the `func_on` models equals the block's, and every output's setup
-  reads 34 ps (SS) and 14 ps (FF) less slack on the model than on the
-  block; the cause is not found. The models carry one clock-to-output arc
-  per output, from its longest path, so output hold is not in them
-  (`doc/integration.rst`).
+  clocks late on purpose, arrived 55.57 ps after the mean (limit
+  55.55 ps) on run 13's repaired database. The clock tree stage now takes
+  a late buffer off each leaf whose registers arrive more than 45 ps after
+  the mean; on run 13's scan database that left 44.9 ps at the tree
+  stage. The release run will show the routed figure.
+- The timing model check: on run 13's repaired database every output's
+  setup read 34 ps (SS) and 14 ps (FF) less slack on the `func_on` model
+  than on the block, because the output load that the constraints set and
+  the views stage then set to zero still stood in the model's
+  clock-to-output arcs. The views stage now leaves the loads unread while
+  it writes the models; on run 13's database the slow model's arcs then
+  equal the block's. The release run will repeat the check. The models
+  carry one clock-to-output arc per output, from its longest path, so
+  output hold is not in them (`doc/integration.rst`).
 - Register-level clock gating is only the trace domain's gate. The FTQ and
   the other register groups that load on an enable are not gated, and the
   power at the peak workload (80.4 mW in run 11) includes their clocks.
@@ -99,8 +104,7 @@ In run 11 the flow ran from RTL to a routed, filled database, its GDS and
 the hand-off views, with no router marker left, no global-route overflow
 and no DRC marker of a rule that stock blocks keep, and the whole `signoff`
 run on it ended **SIGNOFF PASS** (29 checks pass, five have nothing to
-judge). The two misses of run 13's repaired database stand in
-`signoff/pending`. Power at the peak workload
+judge). Power at the peak workload
 is 80.4 mW. The project's own checks all pass on the database of run 11,
 each also failing on its planted fault. The power-cycle check failed in
 the make run itself, because it forced the wrong input of a clamp whose
