@@ -12,11 +12,9 @@ from its fallback table while the trace table is off.
 Ports, registers and behaviour are given in the Next-fetch predictor interface
 and the Next-fetch predictor specification. This guide gives what you need to
 place, power, clock, reset and test the block in the chip. Every figure names
-the run it comes from. Run 11 is the last full run, a clean ``make signoff``
-that ended in SIGNOFF PASS. The two release attempts (runs 12 and 13)
-stopped in detailed routing, so the views as this guide describes them (a
-model per mode, the model check) have not yet been built by a clean run.
-What depends on them is marked open.
+the run it comes from. Run 14 is the release run of release 1.0, a clean
+``make signoff`` of the release commit that ended in SIGNOFF PASS, and built
+every view described here.
 
 Views
 -----
@@ -48,7 +46,7 @@ next_fetch_predictor_shift_fast.lib     fast    timing model for scan shift
 Corner  Conditions
 ======  ===============================================================
 slow    SS cells at 0.63 V and 100 C, for setup
-fast    FF cells at 0.77 V and 0 C (run 11 Liberty header), for hold
+fast    FF cells at 0.77 V and 0 C (Liberty header), for hold
 ======  ===============================================================
 
 =========  =============================================================
@@ -60,7 +58,7 @@ shift      scan shift at 100 MHz on both clock ports
 =========  =============================================================
 
 The slow and the fast SPEF carry the same parasitics, because the kit has one
-set of RC rules. In run 11 the two files differed only in their date line.
+set of RC rules. The views stage extracts once and copies the file.
 The UPF describes the isolation clamps that the netlist already holds, one
 ``AND2x2_ASAP7_75t_R`` on ``VDD`` for each trace-domain output, and no tool
 should insert more.
@@ -80,40 +78,37 @@ Read the Liberty models with the following in mind.
   clock port's driver to every arc. Your own drivers are timed at the top.
 * The source latency is zero and the arcs count from the block's clock pins.
   The block's clock tree is therefore inside every arc. In the slow model of
-  run 11 ``fetch_valid`` rises 482 ps after ``core_clk`` into 1.44 fF.
+  run 14 ``fetch_valid`` rises 493 ps after ``core_clk`` into 1.44 fF.
 * Port budgets count from the mean clock arrival at the registers.
-* The models hold timing and pin capacitance only. Run 11's models have no
+* The models hold timing and pin capacitance only. Run 14's models have no
   power data and no supply pins. Take power from the figures below.
 
 * The arcs are nominal. The installed ``write_timing_model`` leaves out the
   on-chip variation derates of the constraints (5% on cells and wires, 10% on
   the SRAMs), so apply your chip's derates to the model as to any cell.
-* The output load is zero when the model is written, so that the model's load
-  tables alone carry the load that you connect.
+* The output loads of the constraints are left out when the model is written,
+  so that the model's load tables alone carry the load that you connect.
 * Each output has one clock-to-output arc, from its longest path. The
   installed ``write_timing_model`` writes no separate minimum arc, so the
   model's output hold times are optimistic wherever an output's shortest path
-  is much shorter than its longest. Time output hold at the top from the
-  minimum clock-to-output figures below, not from the model.
+  is much shorter than its longest. Time output hold at the top on the
+  block's netlist and SPEF, not on the model.
 
 func_iso has models of its own, written the same way with the clamp control
 held at isolate. Each mode's model is written in a session of its own.
 
 The model check times the func_on models against the routed block, port by
 port at both corners, both sides without the derates and without the input
-driving cells. On run 13's routed database (repaired after its routing
-stage, not a release) every input's setup and hold arc equalled the block's
-at both corners. **Open:** every output's setup slack read less on the model
-than on the block, by 33.8 to 34.6 ps at the slow corner and 14.3 ps at the
-fast one, so output timing from the models is pessimistic by that much. The
-cause is not yet found.
+driving cells. In run 14 every input's setup and hold arc equalled the
+block's at both corners, and every output's setup slack was within 2.4 ps of
+the block's, slightly optimistic on the model, at both corners.
 
 Outline and pins
 ----------------
 
 The outline is fixed. The core is centred in the die with a 2.16 um margin on
 every side. Positions below are in um from the die's lower-left corner, as
-placed in run 11.
+placed in run 14.
 
 =============================  ==============================================
 Item                           Size or position (um)
@@ -133,7 +128,7 @@ Every pin is 0.024 um wide and 0.084 um deep at the die edge, and the pins of
 a group stand on a 0.096 um pitch. The east edge has no pins.
 
 =====  =====  ===============================================  =====  ====================
-Edge   Layer  Ports                                            Pins   Span in run 11 (um)
+Edge   Layer  Ports                                            Pins   Span in run 14 (um)
 =====  =====  ===============================================  =====  ====================
 north  M5     ``core_clk``                                     1      x 132.49
 north  M5     ``fetch_*``, ``redirect_*``, ``core_reset_n``    305    x 51.66 to 80.75
@@ -153,7 +148,7 @@ from run to run within it. Take them from the release abstract.
 * The west pins lie below the fallback banks, at least 4 um clear of them.
 
 The north span leaves out ``redirect_address[0]``, which the block does not
-read and which run 11 placed at x 260.84, apart from the rest of its port.
+read and which run 14 placed at x 260.84, apart from the rest of its port.
 
 The block's signals use M1 to M7. M8 and M9 carry only the supply meshes, one
 per supply, with 1.6 um straps on a 9.6 um pitch. Route none of the chip's
@@ -200,12 +195,12 @@ and chip grid get what the block leaves of the 3%.
 ==========  ============  ======  ==============  ========================
 Rail        Drop at peak  mV      At 1.25 x peak  Left for package and chip
 ==========  ============  ======  ==============  ========================
-VSS         1.95%         13.6    2.43%           0.57% (4.0 mV)
+VSS         1.94%         13.6    2.43%           0.57% (4.0 mV)
 VDD         1.01%         7.0     1.26%           1.74% (12.2 mV)
-VDD_TRACE   0.91%         6.4     1.14%           1.86% (13.0 mV)
+VDD_TRACE   0.89%         6.3     1.12%           1.88% (13.2 mV)
 ==========  ============  ======  ==============  ========================
 
-The drops are from run 11, on the peak workload (``test=workload``, 80.4 mW
+The drops are from run 14, on the peak workload (``test=workload``, 80.3 mW
 at the typical corner in func_on). The worst VSS point is an SRAM clock buffer
 between the fallback banks at (28.40, 131.76), the worst VDD point is fallback
 bank 0 at (10.52, 110.93), and the worst VDD_TRACE point is an SRAM clock
@@ -232,7 +227,7 @@ Step  Controller                                    Block
 4     lowers ``power_isolate`` in any cycle after   keeps the clamps closed until the trace domain
       ``power_good`` has risen                      is reset and ready
 5     \-                                            trace predictions return within 300 cycles of
-                                                    ``power_good`` rising (278 in run 11)
+                                                    ``power_good`` rising (278 in run 14)
 ====  ============================================  ===============================================
 
 Trace hits pass the clamps only once ``power_isolate`` is low as well. Lower it
@@ -262,38 +257,37 @@ Balance the fetch unit's and the decode unit's port registers against the mean
 clock arrival at the block's registers, because every port budget counts from
 it. Any difference between that arrival and the arrival at your registers comes
 out of the port budgets. The FTQ head registers, which capture ``fetch_ready``
-and drive the fetch port, are clocked about 40 ps after their neighbours on
-purpose.
+and drive the fetch port, are clocked up to 45 ps after the mean on purpose.
 
-=============================================  ==========  ======================  ======
-Figure (``core_clk`` unless named)             Slow        Fast                    Run
-=============================================  ==========  ======================  ======
-worst sink insertion delay, SRAM clock pins    314.6 ps    224.8 ps, tree stage    run 11, fast run 12
-included, mean of early and late
-late arrival at that sink                      337.0 ps    \-                      run 11
-earliest sink                                  237.0 ps    \-                      run 11
-mean over all 5,831 sinks                      256.3 ps    \-                      run 11
-always-on registers, min, mean and max         242.1,      \-                      run 11
-                                               258.6 and
-                                               311.5 ps
-trace registers, min, mean and max             237.0,      \-                      run 11
-                                               253.0 and
-                                               302.9 ps
-SRAM clock pins, min, mean and max             272.1,      \-                      run 11
-                                               292.9 and
-                                               314.6 ps
-mean arrival at the registers, the reference   256.3 ps    167.6 ps                run 11
+=============================================  ==========  ===========
+Figure (``core_clk`` unless named)             Slow        Fast
+=============================================  ==========  ===========
+worst sink insertion delay, SRAM clock pins    305.4 ps    224.8 ps,
+included, mean of early and late                           tree stage
+late arrival at that sink                      327.2 ps    \-
+earliest sink                                  237.0 ps    \-
+mean over all 5,831 sinks                      254.8 ps    \-
+always-on registers, min, mean and max         240.5,      \-
+                                               256.5 and
+                                               301.0 ps
+trace registers, min, mean and max             237.0,      \-
+                                               252.2 and
+                                               294.3 ps
+SRAM clock pins, min, mean and max             269.9,      \-
+                                               288.9 and
+                                               305.4 ps
+mean arrival at the registers, the reference   254.7 ps    166.4 ps
 of the port budgets
-largest port register offset from that mean    55.3 ps     36.1 ps                 run 11
-(at most 55.6 ps)
-``ahb_clk`` mean arrival at its registers      62.4 ps     38.5 ps                 run 11
-=============================================  ==========  ======================  ======
+largest port register offset from that mean    46.3 ps     28.4 ps
+(at most 55.55 ps)
+``ahb_clk`` mean arrival at its registers      62.5 ps     38.6 ps
+=============================================  ==========  ===========
 
-The sink figures come from the insertion-delay check on the extracted wires,
-which runs at the slow corner, where the limit is 350 ps. The fast corner's
-worst sink is the clock-tree stage's figure on estimated wires (run 12,
-whose tree equals run 11's). The mean
-arrivals and the port register offsets are as sign-off measures them.
+Every figure is from run 14. The sink figures come from the insertion-delay
+check on the extracted wires, which runs at the slow corner, where the limit
+is 350 ps. The fast corner's worst sink is the clock-tree stage's figure on
+estimated wires. The mean arrivals and the port register offsets are as
+sign-off measures them.
 
 Resets
 ------
@@ -338,15 +332,15 @@ leaves its power domain.
 ==========  ======================================  ======  ===================  ==================
 Domain      Ports                                   Chains  Flops per chain      Clock
 ==========  ======================================  ======  ===================  ==================
-always-on   ``scan_aon_in[7:0]``,                   8       432 or 433 (run 11)  ``core_clk``, one
+always-on   ``scan_aon_in[7:0]``,                   8       432 or 433 (run 14)  ``core_clk``, one
             ``scan_aon_out[7:0]``                                                chain also
                                                                                  ``ahb_clk``
-trace       ``scan_trace_in[3:0]``,                 4       612 (run 11)         gated ``core_clk``
+trace       ``scan_trace_in[3:0]``,                 4       612 (run 14)         gated ``core_clk``
             ``scan_trace_out[3:0]``
 ==========  ======================================  ======  ===================  ==================
 
-Run 11 stitched all 5,908 flops. Where an always-on chain passes from
-``core_clk`` to ``ahb_clk`` (chain 2 in run 11) a lockup latch
+Run 14 stitched all 5,908 flops. Where an always-on chain passes from
+``core_clk`` to ``ahb_clk`` (chain 2 in run 14) a lockup latch
 (``DLLx1_ASAP7_75t_R``) is inserted. It is transparent while the launching
 clock is low, and the capturing flop sees the data half a cycle late. Shift
 timing takes both clocks in phase at 100 MHz.
@@ -367,7 +361,7 @@ period. With ``power_isolate`` high the trace chains' outputs read zero.
 Each domain's chains are equal to within one flop, so the always-on chains can
 be shifted with the switched domain off. Raise ``test_mode`` and
 ``power_isolate`` first, then remove ``VDD_TRACE``. The always-on chains shift
-as usual and the trace outputs stay at zero. In run 11 the scan-shift check
+as usual and the trace outputs stay at zero. In run 14 the scan-shift check
 passed on all 12 chains with the trace domain on, off and on again.
 
 Estimates and open items
@@ -382,24 +376,24 @@ estimate.
 ==========================  =========  ======  ======================================
 Figure                      Value      Run     Note
 ==========================  =========  ======  ======================================
-power, peak workload        80.4 mW    run 11  typical corner, func_on
-of which SRAMs              62.6 mW    run 11  estimate
-of which clock tree         4.5 mW     run 11
-of which registers          7.1 mW     run 11
-of which other logic        6.2 mW     run 11
-setup slack, SS             +11.4 ps   run 11  func_on and func_iso; shift met
-hold slack, FF              +5.4 ps    run 11  every mode
+power, peak workload        80.3 mW    run 14  typical corner, func_on
+of which SRAMs              62.6 mW    run 14  estimate
+of which clock tree         4.4 mW     run 14
+of which registers          7.1 mW     run 14
+of which other logic        6.2 mW     run 14
+setup slack, SS             +13.6 ps   run 14  func_on and func_iso; shift met
+hold slack, FF              +8.2 ps    run 14  every mode
 ==========================  =========  ======  ======================================
 
 The items below are known and open.
 
 * Register-level clock gating covers only the trace domain's gate. The FTQ and
   the other register groups that load on an enable are not gated, and the
-  peak-workload power of 80.4 mW in run 11 includes their clocks.
-* Hold margin at the fast corner is thin (+5.4 ps in run 11), and flat timing
-  at a top level is often a few ps worse. The fast view session of run 11,
-  which leaves the input driving cells out, reads -4.6 ps at the scan input of
-  the first flop behind ``scan_trace_in[1]``. Sign-off assumed
+  peak-workload power of 80.3 mW in run 14 includes their clocks.
+* Hold margin at the fast corner is thin (+8.2 ps in run 14), and flat timing
+  at a top level is often a few ps worse. The fast view session of run 14,
+  which leaves the input driving cells out, reads -5.1 ps at the scan input of
+  the first flop behind ``scan_trace_in[0]``. Sign-off assumed
   ``BUFx2_ASAP7_75t_R`` on every input. Time that path at the top with your
   real scan-in driver.
 * Timing, power and static drop of every path and rail that touches the SRAMs
@@ -407,11 +401,11 @@ The items below are known and open.
 * The GDS holds the SRAMs as empty cells. Their layout must be merged at the
   top before the chip's own DRC and LVS.
 * The DRC deck ran on a sample of windows as the sign-off command draws them
-  (76 of the die's 378 in run 11). Markers of 16 rules that stock blocks also
-  break (87,640 in run 11) are not judged.
+  (76 of the die's 378 in run 14). Markers of 16 rules that stock blocks also
+  break (87,444 in run 14) are not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices.
 * One set of RC rules serves both corners. The fast SPEF has the same wires
   as the slow one.
-* The largest port register offset from the mean clock arrival at the slow
-  corner is 55.3 ps of the 55.6 ps allowed (run 11).
+* The timing models carry no minimum clock-to-output arc, so output hold must
+  be timed at the top from the block's netlist and parasitics.

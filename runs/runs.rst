@@ -136,3 +136,12 @@ the figure.
      - 0
      - 3 router markers
      - utilization 0.5383 at the floorplan, fixed outline
+   * - 14 release run 1.0
+     - e4bf3a8
+     - sign-off, every mode and corner, SIGNOFF PASS
+     - +13.6 (func_on, SS)
+     - 0.0
+     - +8.2 (FF)
+     - 0
+     - 0 router markers, no judged DRC marker
+     - 56.4% (cells, taps, macros), 40,376 cells at synthesis

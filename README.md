@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Routed and filled database of run 13 after make route-repair, not a release, supply meshes hidden](runs/final.png)
+![Routed and filled database of run 14, release 1.0, supply meshes hidden](runs/final.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -29,87 +29,64 @@ that calls for it in its commit message.
 
 ## Release status
 
-Release 1.0 is not yet made. Its second attempt (run 13,
-`runs/13_release_run_marker_at_supply_stack.rst`), one `make signoff` in a
-fresh clone of commit `6f21fed`, stopped in the routing stage, as run 12
-did: the router kept one marker where a pin's access met a supply via
-stack north of trace bank 4, and rip-up and reroute of the named nets did
-not clear it. The routing stage's repair rounds now move the cells at each
-marker apart before the nets are routed again; on run 13's database that
-left no marker in one round. The later stages and the whole `signoff` run
-then ran on that repaired database (not a release, since the make did not
-route it): SIGNOFF FAIL on one port skew, 55.57 ps against 55.55 ps at SS,
-besides the record check that a run without `--record` fails; setup
-+17.2 ps, hold +3.3 ps, every other check passed. The timing model check
-failed there (outputs 34 ps pessimistic at SS). Both have fixes in the
-flow that the next release run is to show (open items below). The last
-signed-off database is run 11's, and the figures below are from it.
+Release 1.0 is commit `e4bf3a8`, signed off by run 14
+(`runs/14_release_run.rst`): one `RECORD=1 THREADS=12 make signoff` in a
+fresh clone of that commit with an empty build folder. Every stage ran
+from the RTL to the GDS and the hand-off views, the router left no marker,
+and the whole `signoff` run ended in **SIGNOFF PASS** (28 checks pass, six
+have nothing to judge). Every own check passed and caught its planted
+fault, and every mutant proof held. No row is pending (`signoff/pending`
+is removed). Every figure below comes from run 14.
+
+Closed since the last attempt (run 13): the port skew of the late-clocked
+FTQ head registers (46.3 ps against 55.55 ps, from 55.57 ps), the timing
+models' output arcs (within 2.4 ps of the block, from 34 ps pessimistic at
+SS), and the router's last marker (none left at its 13th iteration, so the
+repair rounds that run 13 added did not run).
 
 ### Open items
 
-- Release 1.0: one clean `make signoff` from a fresh clone, with the
-  routing stage's new repair rounds, which have run on this block only
-  through `make route-repair` on run 13's failed database.
-- Port skew at SS: the latest of the FTQ head registers, which the tree
-  clocks late on purpose, arrived 55.57 ps after the mean (limit
-  55.55 ps) on run 13's repaired database. The clock tree stage now takes
-  a late buffer off each leaf whose registers arrive more than 45 ps after
-  the mean; on run 13's scan database that left 44.9 ps at the tree
-  stage. The release run will show the routed figure.
-- The timing model check: on run 13's repaired database every output's
-  setup read 34 ps (SS) and 14 ps (FF) less slack on the `func_on` model
-  than on the block, because the output load that the constraints set and
-  the views stage then set to zero still stood in the model's
-  clock-to-output arcs. The views stage now leaves the loads unread while
-  it writes the models; on run 13's database the slow model's arcs then
-  equal the block's. The release run will repeat the check. The models
-  carry one clock-to-output arc per output, from its longest path, so
-  output hold is not in them (`doc/integration.rst`).
 - Register-level clock gating is only the trace domain's gate. The FTQ and
   the other register groups that load on an enable are not gated, and the
-  power at the peak workload (80.4 mW in run 11) includes their clocks.
+  power at the peak workload (80.3 mW) includes their clocks.
 - The proof of the sweep mutant over the whole trace domain is undecided
-  after 9,000 s; its four-part proof holds, and the composition of the
-  parts is argued, not proved.
-- The picture above is of run 13's routed database after
-  `make route-repair`; the release run's picture replaces it.
+  after 9,000 s (run 12); its four-part proof holds, and the composition of
+  the parts is argued, not proved.
+- The timing models carry one clock-to-output arc per output, from its
+  longest path, so output hold must be timed at the top on the block's
+  netlist and SPEF, not on the models (`doc/integration.rst`).
 - Timing, power and drop figures of the SRAMs rest on abstract macros and
   are estimates.
 
 ## Targets and results
 
-Figures come from run 11 (`runs/11_clean_signoff_run.rst`): one
-`make signoff` in a fresh clone of commit `b9253ef`, and the whole
-`signoff` run on its database with the pending rows of run 09 removed
-(commit `f9812a8`). Figures that rest on the SRAM models (timing, power
-and drop) are estimates, because the fakeram macros have typical-only
-timing views and no power model.
+Figures that rest on the SRAM models (timing, power and drop) are
+estimates, because the fakeram macros have typical-only timing views and no
+power model.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured in run 14 | Source |
 |---|---|---|---|
 | Throughput | at most 2.0 cycles per trace | 2.0 | bench `test=workload` under `signoff` |
 | Redirect to prediction | at most 6 cycles | 4 | bench `test=redirect,paths` |
 | Trace predictions after power-good | at most 300 cycles | 278 in RTL and in the four-state netlist run | bench `test=power_cycle`, `make check-power-cycle` |
-| Size | about 50,000 instances (estimate) | 40,376 cells at synthesis | run 11 |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +11.4 ps in func_on and func_iso; shift met | run 11, `signoff` |
-| Hold slack, FF | 0 | +5.4 ps | run 11, `signoff` |
-| Outline | about 2:1 at 54% | 258.77 x 129.6 um core, 1.997:1; 53.9% with the synthesized cells, 56.3% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline` (run 11) |
-| SLVT share | at most 32% of cells | 1.1% of functional cells (499 of 46,152: clock buffers and 13 swapped cells) | `make check-slvt` (run 11) |
-| Core clock insertion delay | at most 350 ps | 314.6 ps to the worst of 5,831 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival 337.0 ps) | `make check-insertion` (run 11) |
-| Static IR drop at peak | at most 2.4% per rail | VSS 1.95%, VDD 1.01%, VDD_TRACE 0.91%; an estimate, the SRAMs have no power model | `signoff` (run 11) |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors proved equal to the original RTL by `make formal-mutants`, the sweep mutant in four parts whose composition is argued, not proved (run 12 record) | `signoff` (run 11) |
-| Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff` (run 11) |
+| Size | about 50,000 instances (estimate) | 40,376 cells at synthesis, 46,129 placed cells in the final database (fill, decap and taps aside), with `FTQ_DEPTH` 18, the top of the accepted 12 to 18 | `signoff`, `make check-slvt` |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +13.6 ps in func_on and func_iso; shift met | `signoff` |
+| Hold slack, FF | 0 | +8.2 ps | `signoff` |
+| Port skew at port registers | 5% of the period (55.55 ps) | 46.3 ps at SS, 34.6 ps at TT, 28.4 ps at FF | `signoff` |
+| Outline | about 2:1 at 54% | 258.768 x 129.6 um core, 1.997:1 (die 1.9645:1, 35,233 um2); 53.9% with the synthesized cells, 56.4% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline`, `signoff` goals |
+| SLVT share | at most 32% of cells | 1.0% of functional cells (474 of 46,129: clock buffers and 2 swapped cells) | `make check-slvt` |
+| Core clock insertion delay | at most 350 ps | 305.4 ps to the worst of 5,831 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival 327.2 ps) | `make check-insertion` |
+| Static IR drop at peak | at most 2.4% per rail | VSS 1.94%, VDD 1.01%, VDD_TRACE 0.89%; an estimate, the SRAMs have no power model | `signoff` |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the survivors proved equal to the original RTL by `make formal-mutants`, the sweep mutant in four parts whose composition is argued, not proved | `signoff`, `make formal-mutants` |
+| Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff` |
+| Timing model against the block | within 3 ps a port | inputs equal, outputs within 2.4 ps at SS and FF | `make check-model` |
 
-In run 11 the flow ran from RTL to a routed, filled database, its GDS and
-the hand-off views, with no router marker left, no global-route overflow
-and no DRC marker of a rule that stock blocks keep, and the whole `signoff`
-run on it ended **SIGNOFF PASS** (29 checks pass, five have nothing to
-judge). Power at the peak workload
-is 80.4 mW. The project's own checks all pass on the database of run 11,
-each also failing on its planted fault. The power-cycle check failed in
-the make run itself, because it forced the wrong input of a clamp whose
-inputs the resizer had swapped, and passed once it found the trace-domain
-input by its driver (see the run 11 record).
+Power at the peak workload is 80.3 mW (62.6 mW of it in the SRAMs, an
+estimate). The router left 0 markers after its 13th iteration; global
+routing had no overflow, and the DRC deck left no marker of a rule that
+stock blocks keep. At 1.25 times the peak the VSS drop is 2.43% of the
+supply, which leaves 0.57% of the 3% limit for the package and the chip
+grid (`doc/integration.rst`).
 
 ## Building and testing
 
@@ -128,9 +105,9 @@ which runs the lock, design, testbench, mutant and coverage checks of
 and supply checks, `signoff run --early` on the globally placed database,
 and the floorplan and scan check on the same database (and that check once
 on a planted fault).
-`.ci/run` calls it. In a fresh clone of commit `05bb85e` with an empty
-HOME and `THREADS=4`, alone on the machine, it passed in 17 min 29 s
-(run 12 record).
+`.ci/run` calls it. In a fresh clone of commit `e4bf3a8` with an empty
+HOME and `THREADS=3`, beside the placement and clock tree stages of run 14,
+it passed in 16 min 52 s (run 14 record).
 
 | Command | What it builds |
 |---|---|
@@ -160,8 +137,8 @@ timing model against the routed block, port by port at both corners; its
 fault times the fast model at the slow corner). `make formal-mutants` proves
 each mutant that the bench cannot kill equal to the original RTL, with ABC's
 `pdr` on a Yosys miter, and runs each proof's fault copies, which must give a
-counterexample (run 12 record: six proofs held, six faults caught, 5 min
-51 s at `-j4`). `make formal-domain` tries the proof of the sweep mutant
+counterexample (run 14 record: six proofs held, six faults caught, 11 min
+11 s at `-j2`). `make formal-domain` tries the proof of the sweep mutant
 over the whole trace domain, which `pdr` left undecided after 9,000 s, a
 listed miss. `make signoff` runs all of them but `formal-domain`. `make check-bumps` holds the power
 sources in `signoff/next_fetch_predictor.bumps.toml` to the bumps that the
