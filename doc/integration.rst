@@ -257,7 +257,8 @@ Balance the fetch unit's and the decode unit's port registers against the mean
 clock arrival at the block's registers, because every port budget counts from
 it. Any difference between that arrival and the arrival at your registers comes
 out of the port budgets. The FTQ head registers, which capture ``fetch_ready``
-and drive the fetch port, are clocked up to 45 ps after the mean on purpose.
+and drive the fetch port, are clocked late on purpose, at most 46.3 ps after
+the mean at the slow corner in run 14.
 
 =============================================  ==========  ===========
 Figure (``core_clk`` unless named)             Slow        Fast

@@ -182,12 +182,25 @@ The worst extracted endpoint, ``u_trace_domain/hit_next_low[23]``, read
 route in this session. The 95% figure equals the 63 ps margin, as in run
 11 (-62.8 ps); run 13's repaired database (-72.1 ps) was the exception.
 
+Record check
+------------
+
+The run wrote ``runs/signoff.csv`` with ``--record``, so its own record
+check had nothing to compare. The command was therefore run once more on
+this run's build folder from a checkout of commit 7de1e65, which holds
+that file (``signoff run signoff/next_fetch_predictor.toml -j 12 -D
+flow=...``, 19 min 26 s)::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS next_fetch_predictor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 CI
 --
 
 ``.ci/run`` in a fresh clone of commit e4bf3a8 with an empty HOME and
 ``THREADS=3``, beside this run's placement and clock tree stages: 5 passed,
-0 failed, 1,012 s.
+0 failed, 1,012 s. At commit 7de1e65, beside the command's second run (12
+threads): 5 passed, 0 failed, 1,080 s.
 
 Not checked or left open
 ------------------------
