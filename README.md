@@ -42,7 +42,7 @@ Closed since the last attempt (run 13): the port skew of the late-clocked
 FTQ head registers (46.3 ps against 55.55 ps, from 55.57 ps), the timing
 models' output arcs (within 2.4 ps of the block, from 34 ps pessimistic at
 SS), and the router's last marker (none left at its 13th iteration, so the
-repair rounds that run 13 added did not run).
+repair rounds that run 13's record added did not run).
 
 ### Open items
 
