@@ -145,3 +145,12 @@ the figure.
      - 0
      - 0 router markers, no judged DRC marker
      - 56.4% (cells, taps, macros), 40,376 cells at synthesis
+   * - 15 second clean run of release 1.0, second machine
+     - 8a46ae1 (flow inputs of e4bf3a8)
+     - sign-off, every mode and corner, SIGNOFF PASS
+     - +11.5 (SS)
+     - 0.0
+     - +8.4 (FF)
+     - 0
+     - 0 router markers, no judged DRC marker
+     - not recorded

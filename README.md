@@ -36,7 +36,13 @@ from the RTL to the GDS and the hand-off views, the router left no marker,
 and the whole `signoff` run ended in **SIGNOFF PASS** (28 checks pass, six
 have nothing to judge). Every own check passed and caught its planted
 fault, and every mutant proof held. No row is pending (`signoff/pending`
-is removed). Every figure below comes from run 14.
+is removed). A second clean run of the release on another machine (run 15,
+commit `8a46ae1`, whose flow inputs equal those of `e4bf3a8`) also gave
+**SIGNOFF PASS**. The detailed router's result, and with it the final setup
+slack, is not repeated exactly between machines at a fixed thread count
+(+11.5 ps at SS in run 15 against +13.6 ps in run 14, about 2 ps here), so
+a release's figures are those of its own run. Every figure below comes from
+run 14.
 
 Closed since the last attempt (run 13): the port skew of the late-clocked
 FTQ head registers (46.3 ps against 55.55 ps, from 55.57 ps), the timing
