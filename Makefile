@@ -196,6 +196,7 @@ signoff:
 -include tests/layout.mk
 -include tests/sim.mk
 -include tests/formal.mk
+-include tests/power.mk
 
 # Run a script of your own with the flow's settings, to inspect a database
 .PHONY: openroad-script
