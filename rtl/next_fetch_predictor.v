@@ -98,6 +98,7 @@ module next_fetch_predictor #(
 
     // Control the trace domain power
     wire trace_clock;
+    wire trace_clock_enable;
     wire trace_reset;
     wire domain_ready;
     wire clamp;
@@ -110,6 +111,7 @@ module next_fetch_predictor #(
         .power_isolate(power_isolate),
         .power_good(power_good),
         .trace_clock(trace_clock),
+        .trace_clock_enable(trace_clock_enable),
         .trace_reset(trace_reset),
         .domain_ready(domain_ready),
         .clamp(clamp)
@@ -162,6 +164,9 @@ module next_fetch_predictor #(
 
     trace_domain u_trace_domain (
         .clock(trace_clock),
+        .core_clock(core_clk),
+        .clock_enable(trace_clock_enable),
+        .scan_enable(scan_enable),
         .reset(trace_reset),
         .fill_enable(fill_enable),
         .loop_valid(loop_valid),

@@ -8,6 +8,7 @@ module power_control (
     input  wire power_isolate,
     input  wire power_good,
     output wire trace_clock,
+    output wire trace_clock_enable,
     output wire trace_reset,
     output wire domain_ready,
     output wire clamp
@@ -60,6 +61,8 @@ module power_control (
     // The clamp and ready flops are scan flops, so their contents are
     // meaningless while the chains shift.
     assign clamp = test_mode ? power_isolate : clamp_q;
+
+    assign trace_clock_enable = power_good_synced;
 
     // Gate the trace clock while power is away
     clock_gate u_trace_clock_gate (

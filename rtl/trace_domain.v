@@ -2,6 +2,9 @@
 
 module trace_domain (
     input  wire         clock,
+    input  wire         core_clock,
+    input  wire         clock_enable,
+    input  wire         scan_enable,
     input  wire         reset,
     input  wire         fill_enable,
     input  wire         loop_valid,
