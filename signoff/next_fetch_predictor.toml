@@ -95,6 +95,12 @@ workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
+# Power at the peak workload, register-level clock gating in: the SRAM
+# estimate alone takes 62.6 mW of it
+[[goal]]
+figure = "power_mw"
+max = 77.5
+
 # Scan ports in the functional modes, where scan_enable holds them off the
 # flops: half the core clock period each way, as in the SDC
 [[timing.port]]
