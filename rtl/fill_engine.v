@@ -2,6 +2,9 @@
 
 module fill_engine (
     input  wire          clock,
+    input  wire          core_clock,
+    input  wire          clock_enable,
+    input  wire          scan_enable,
     input  wire          reset,
     input  wire          sweep_done,
     input  wire          trace_valid,
@@ -42,7 +45,10 @@ module fill_engine (
     reg [3:0]   granted_q;
     reg [3:0]   capture_q;
     reg [3:0]   captured_q;
+    // Each row is written on its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
     reg [511:0] rows_q;
+    /* verilator lint_on MULTIDRIVEN */
     reg [3:0]   match_q;
     reg [3:0]   equal_q;
     reg [3:0]   free_q;
@@ -73,15 +79,22 @@ module fill_engine (
     wire start_trace = state_q[IDLE] & trace_valid & sweep_done;
 
     // Latch the oldest trace and its hash
-    always @(posedge clock) begin
-        if (start_trace) begin
-            way_index_q <= trace_way_index;
-            way_valid_q <= trace_way_valid;
-            start_tag_q <= trace_start_tag;
-            path_tag_q <= trace_path_tag;
-            start_low_q <= trace_start_low;
-            fields_q <= trace_fields;
-        end
+    wire fields_clock;
+
+    clock_gate u_fields_clock_gate (
+        .clock(core_clock),
+        .enable(clock_enable & start_trace),
+        .test_enable(scan_enable),
+        .gated_clock(fields_clock)
+    );
+
+    always @(posedge fields_clock) begin
+        way_index_q <= trace_way_index;
+        way_valid_q <= trace_way_valid;
+        start_tag_q <= trace_start_tag;
+        path_tag_q <= trace_path_tag;
+        start_low_q <= trace_start_low;
+        fields_q <= trace_fields;
     end
 
     wire [3:0] parity = {way_index_q[27], way_index_q[18], way_index_q[9], way_index_q[0]};
@@ -106,6 +119,20 @@ module fill_engine (
             assign bank_data[128*w+127:128*w] = parity[w] ? read_data[256*w+255:256*w+128]
                                                           : read_data[256*w+127:256*w];
 
+            // Take the row one cycle after its grant
+            wire row_clock;
+
+            clock_gate u_clock_gate (
+                .clock(core_clock),
+                .enable(clock_enable & capture_q[w]),
+                .test_enable(scan_enable),
+                .gated_clock(row_clock)
+            );
+
+            always @(posedge row_clock) begin
+                rows_q[128*w +: 128] <= bank_data[128*w +: 128];
+            end
+
             // Compare the captured row with the trace
             wire [127:0] row = rows_q[128*w+127:128*w];
 
@@ -116,16 +143,6 @@ module fill_engine (
             assign row_confidence[3*w+2:3*w] = row[3:1];
         end
     endgenerate
-
-    // Take each row one cycle after its grant
-    integer i;
-    always @(posedge clock) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            if (capture_q[i]) begin
-                rows_q[128*i +: 128] <= bank_data[128*i +: 128];
-            end
-        end
-    end
 
     wire read_complete = &(~way_valid_q | captured_q | capture_q);
 
@@ -211,12 +228,19 @@ module fill_engine (
     wire [123:0] fresh_fields = {5'b00000, fields_q, path_tag_q[12*write_way_q +: 12], start_tag_q};
     wire [123:0] kept_fields = rows_q[128*write_way_q+4 +: 124];
 
-    always @(posedge clock) begin
-        if (state_q[LOAD]) begin
-            write_bank_q <= {write_way_q, parity[write_way_q]};
-            write_row_q <= way_index_q[9*write_way_q+1 +: 8];
-            write_data_q <= {write_reuse_q ? kept_fields : fresh_fields, write_confidence_q, 1'b1};
-        end
+    wire write_clock;
+
+    clock_gate u_write_clock_gate (
+        .clock(core_clock),
+        .enable(clock_enable & state_q[LOAD]),
+        .test_enable(scan_enable),
+        .gated_clock(write_clock)
+    );
+
+    always @(posedge write_clock) begin
+        write_bank_q <= {write_way_q, parity[write_way_q]};
+        write_row_q <= way_index_q[9*write_way_q+1 +: 8];
+        write_data_q <= {write_reuse_q ? kept_fields : fresh_fields, write_confidence_q, 1'b1};
     end
 
     // Step the engine
@@ -265,17 +289,39 @@ module fill_engine (
     end
 
     // Register the candidate flags, or mark every row free inside the window
-    always @(posedge clock) begin
+    wire flags_clock;
+
+    clock_gate u_flags_clock_gate (
+        .clock(core_clock),
+        .enable(clock_enable & (start_trace | state_q[COMPARE])),
+        .test_enable(scan_enable),
+        .gated_clock(flags_clock)
+    );
+
+    always @(posedge flags_clock) begin
         if (start_trace) begin
             match_q <= 4'd0;
             equal_q <= 4'd0;
             free_q <= 4'b1111;
-        end else if (state_q[COMPARE]) begin
+        end else begin
             match_q <= row_match;
             equal_q <= row_match & row_equal;
             free_q <= row_free;
-            confidence_q <= row_confidence;
         end
+    end
+
+    // Register the row confidences
+    wire confidence_clock;
+
+    clock_gate u_confidence_clock_gate (
+        .clock(core_clock),
+        .enable(clock_enable & state_q[COMPARE] & ~start_trace),
+        .test_enable(scan_enable),
+        .gated_clock(confidence_clock)
+    );
+
+    always @(posedge confidence_clock) begin
+        confidence_q <= row_confidence;
     end
 
     assign trace_done = (state_q[DECIDE] & ~first_enable) | write_last;

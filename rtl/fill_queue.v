@@ -4,6 +4,9 @@ module fill_queue #(
     parameter WIDTH = 197
 ) (
     input  wire             clock,
+    input  wire             core_clock,
+    input  wire             clock_enable,
+    input  wire             scan_enable,
     input  wire             reset,
     input  wire             push,
     input  wire [WIDTH-1:0] push_entry,
@@ -14,7 +17,10 @@ module fill_queue #(
     output reg              dropped
 );
 
+    // Each entry is written on its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
     reg [WIDTH-1:0] entry_q [0:3];
+    /* verilator lint_on MULTIDRIVEN */
     reg [1:0]       head_q;
     reg [1:0]       tail_q;
     reg [2:0]       count_q;
@@ -46,12 +52,26 @@ module fill_queue #(
         end
     end
 
-    // Store the entry
-    always @(posedge clock) begin
-        if (accept) begin
-            entry_q[tail_q] <= push_entry;
+    // Store the entry on its own gated clock
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : entry
+            localparam [1:0] INDEX = i;
+
+            wire entry_clock;
+
+            clock_gate u_clock_gate (
+                .clock(core_clock),
+                .enable(clock_enable & accept & (tail_q == INDEX)),
+                .test_enable(scan_enable),
+                .gated_clock(entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry_q[i] <= push_entry;
+            end
         end
-    end
+    endgenerate
 
     assign head_valid = count_q != 3'd0;
     assign head_entry = entry_q[head_q];

@@ -2,6 +2,9 @@
 
 module fill_unit (
     input  wire          clock,
+    input  wire          core_clock,
+    input  wire          clock_enable,
+    input  wire          scan_enable,
     input  wire          reset,
     input  wire          fill_enable,
     input  wire [1:0]    retire_valid,
@@ -71,6 +74,9 @@ module fill_unit (
         .WIDTH(197)
     ) queue (
         .clock(clock),
+        .core_clock(core_clock),
+        .clock_enable(clock_enable),
+        .scan_enable(scan_enable),
         .reset(reset),
         .push(closed_valid),
         .push_entry({closed_fields, closed_start[1:0], path_tag, start_tag, way_valid, way_index}),
@@ -84,6 +90,9 @@ module fill_unit (
     // Write the trace into the table
     fill_engine engine (
         .clock(clock),
+        .core_clock(core_clock),
+        .clock_enable(clock_enable),
+        .scan_enable(scan_enable),
         .reset(reset),
         .sweep_done(sweep_done),
         .trace_valid(head_valid),

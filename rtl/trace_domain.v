@@ -180,6 +180,9 @@ module trace_domain (
     // Build traces and write them into the table
     fill_unit fill (
         .clock(clock),
+        .core_clock(core_clock),
+        .clock_enable(clock_enable),
+        .scan_enable(scan_enable),
         .reset(reset),
         .fill_enable(fill_enable),
         .retire_valid(retire_valid),
