@@ -170,6 +170,9 @@ module trace_domain (
     // Invalidate every row after the domain reset
     trace_sweep sweep (
         .clock(clock),
+        .core_clock(core_clock),
+        .clock_enable(clock_enable),
+        .scan_enable(scan_enable),
         .reset(reset),
         .sweep_request(sweep_request),
         .sweep_row(sweep_row),
