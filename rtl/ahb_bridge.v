@@ -3,6 +3,7 @@
 module ahb_bridge (
     input  wire        clock,
     input  wire        reset,
+    input  wire        scan_enable,
 
     // AHB-Lite slave
     input  wire        ahb_hsel,
@@ -92,6 +93,40 @@ module ahb_bridge (
     assign ahb_hreadyout = !state[2];
     assign ahb_hresp = state[1];
 
+    // Capture the request on gated clocks
+    // Neither group has a reset, and both gates stay closed in reset. A
+    // request cut by the bridge's reset can still be served on the core side,
+    // and it must find its address and data unchanged.
+    wire idle = state == STATE_IDLE || state == STATE_DONE || state == STATE_ERROR_SECOND;
+    wire take_address = ~reset & idle & address_phase;
+    wire raise_request = ~reset & state == STATE_START & settled & ~acknowledge_synchronized & ~core_in_reset;
+    wire take_write_data = raise_request & request_write;
+    wire request_address_clock;
+    wire request_write_data_clock;
+
+    clock_gate u_request_address_clock_gate (
+        .clock(clock),
+        .enable(take_address),
+        .test_enable(scan_enable),
+        .gated_clock(request_address_clock)
+    );
+
+    always @(posedge request_address_clock) begin
+        request_address <= ahb_haddr[11:2];
+        request_write <= ahb_hwrite;
+    end
+
+    clock_gate u_request_write_data_clock_gate (
+        .clock(clock),
+        .enable(take_write_data),
+        .test_enable(scan_enable),
+        .gated_clock(request_write_data_clock)
+    );
+
+    always @(posedge request_write_data_clock) begin
+        request_write_data <= ahb_hwdata;
+    end
+
     // Sequence the transfer
     always @(posedge clock) begin
         ahb_hrdata <= 32'd0;
@@ -121,8 +156,6 @@ module ahb_bridge (
                 // Take the address phase
                 STATE_IDLE, STATE_DONE, STATE_ERROR_SECOND: begin
                     if (address_phase) begin
-                        request_address <= ahb_haddr[11:2];
-                        request_write <= ahb_hwrite;
                         if (size_legal) begin
                             state <= STATE_START;
                         end else begin
@@ -140,9 +173,6 @@ module ahb_bridge (
                             state <= STATE_ERROR_FIRST;
                         end else begin
                             request <= 1'b1;
-                            if (request_write) begin
-                                request_write_data <= ahb_hwdata;
-                            end
                             state <= STATE_WAIT;
                         end
                     end

@@ -3,6 +3,7 @@
 module fallback_table (
     input  wire         clock,
     input  wire         reset,
+    input  wire         scan_enable,
     input  wire         fallback_enable,
 
     input  wire         lookup_valid,
@@ -31,12 +32,20 @@ module fallback_table (
     // Sweep both banks after reset
     reg [7:0] sweep_row_q;
     reg       sweep_done_q;
+    wire      sweep_clock;
 
-    always @(posedge clock) begin
+    clock_gate u_sweep_clock_gate (
+        .clock(clock),
+        .enable(reset | ~sweep_done_q),
+        .test_enable(scan_enable),
+        .gated_clock(sweep_clock)
+    );
+
+    always @(posedge sweep_clock) begin
         if (reset) begin
             sweep_row_q <= 8'd0;
             sweep_done_q <= 1'b0;
-        end else if (~sweep_done_q) begin
+        end else begin
             sweep_row_q <= sweep_row_q + 8'd1;
             sweep_done_q <= sweep_row_q == 8'd255;
         end
@@ -134,10 +143,20 @@ module fallback_table (
         end
     end
 
-    always @(posedge clock) begin
+    // Follow the block start on taken branches
+    wire block_start_clock;
+
+    clock_gate u_block_start_clock_gate (
+        .clock(clock),
+        .enable(taken0 | taken1),
+        .test_enable(scan_enable),
+        .gated_clock(block_start_clock)
+    );
+
+    always @(posedge block_start_clock) begin
         if (taken1) begin
             block_start_q <= next1;
-        end else if (taken0) begin
+        end else begin
             block_start_q <= next0;
         end
     end

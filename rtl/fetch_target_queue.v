@@ -5,6 +5,7 @@ module fetch_target_queue #(
 ) (
     input  wire         clock,
     input  wire         reset,
+    input  wire         scan_enable,
 
     input  wire         flush,
     input  wire         hold,
@@ -150,11 +151,27 @@ module fetch_target_queue #(
         write_slot_kind
     };
 
-    always @(posedge clock) begin
-        if (write_valid) begin
-            store[write_pointer_q] <= write_entry;
+    // Gate each entry on its own write
+    // Each entry is written from its own process on its own gated clock. The
+    // array keeps its name because the flow finds the store's flops by it.
+    genvar index;
+    generate
+        for (index = 0; index < STORE_DEPTH; index = index + 1) begin : store_entries
+            localparam [31:0] ENTRY = index;
+            wire store_clock;
+
+            clock_gate u_clock_gate (
+                .clock(clock),
+                .enable(write_valid & (write_pointer_q == ENTRY[POINTER_WIDTH-1:0])),
+                .test_enable(scan_enable),
+                .gated_clock(store_clock)
+            );
+
+            always @(posedge store_clock) begin
+                store[index] <= write_entry;
+            end
         end
-    end
+    endgenerate
 
     // Unpack the oldest stored entry
     wire [ENTRY_WIDTH-1:0] oldest = store[read_pointer_q];

@@ -295,6 +295,7 @@ module next_fetch_predictor #(
     redirect_input u_redirect_input (
         .clock(core_clk),
         .reset(core_reset),
+        .scan_enable(scan_enable),
         .redirect_valid(redirect_valid),
         .redirect_address(redirect_address[47:1]),
         .redirect_history(redirect_history),
@@ -327,6 +328,7 @@ module next_fetch_predictor #(
     fallback_table u_fallback_table (
         .clock(core_clk),
         .reset(core_reset),
+        .scan_enable(scan_enable),
         .fallback_enable(fallback_enable),
         .lookup_valid(loop_fallback_valid),
         .lookup_index(loop_fallback_index),
@@ -426,6 +428,7 @@ module next_fetch_predictor #(
     ) u_ftq (
         .clock(core_clk),
         .reset(core_reset),
+        .scan_enable(scan_enable),
         .flush(squash),
         .hold(fetch_hold),
         .room_one(ftq_room_one),
@@ -474,6 +477,7 @@ module next_fetch_predictor #(
     ) u_register_file (
         .clock(core_clk),
         .reset(core_reset),
+        .scan_enable(scan_enable),
         .request(request),
         .request_address(request_address),
         .request_write(request_write),
@@ -504,6 +508,7 @@ module next_fetch_predictor #(
     ahb_bridge u_ahb_bridge (
         .clock(ahb_clk),
         .reset(ahb_reset),
+        .scan_enable(scan_enable),
         .ahb_hsel(ahb_hsel),
         .ahb_haddr(ahb_haddr),
         .ahb_htrans(ahb_htrans),

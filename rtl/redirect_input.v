@@ -3,6 +3,7 @@
 module redirect_input (
     input  wire         clock,
     input  wire         reset,
+    input  wire         scan_enable,
 
     input  wire         redirect_valid,
     input  wire [46:0]  redirect_address,
@@ -45,11 +46,22 @@ module redirect_input (
         end
     end
 
-    always @(posedge clock) begin
-        if (taken) begin
-            address_q <= redirect_address;
-            history_q <= redirect_history;
-        end
+    // Capture the redirect on a gated clock
+    // The enable comes straight from the redirect_valid port, whose budget
+    // still meets the gate's setup at its early clock pin. The registers have
+    // no reset, and reset only closes the gate.
+    wire redirect_clock;
+
+    clock_gate u_redirect_clock_gate (
+        .clock(clock),
+        .enable(taken),
+        .test_enable(scan_enable),
+        .gated_clock(redirect_clock)
+    );
+
+    always @(posedge redirect_clock) begin
+        address_q <= redirect_address;
+        history_q <= redirect_history;
     end
 
     // Hide the old path from the cycle after the redirect

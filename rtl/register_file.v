@@ -5,6 +5,7 @@ module register_file #(
 ) (
     input  wire        clock,
     input  wire        reset,
+    input  wire        scan_enable,
 
     // Bridge handshake
     input  wire        request,
@@ -127,12 +128,23 @@ module register_file #(
             localparam [9:0] WORD = 10'd4 + index;
             reg [31:0] count;
 
+            wire count_write = write_access && request_address == WORD;
+            wire count_clock;
+
             assign counter_step[2*index+1:2*index] = index == 8 ? fallback_dropped_q : {1'b0, counter_event[index]};
 
-            always @(posedge clock) begin
+            // Clock the counter only when it steps or is written
+            clock_gate u_clock_gate (
+                .clock(clock),
+                .enable(reset | (|counter_step[2*index+1:2*index]) | count_write),
+                .test_enable(scan_enable),
+                .gated_clock(count_clock)
+            );
+
+            always @(posedge count_clock) begin
                 if (reset) begin
                     count <= 32'd0;
-                end else if (write_access && request_address == WORD) begin
+                end else if (count_write) begin
                     count <= request_write_data;
                 end else begin
                     count <= count + {30'd0, counter_step[2*index+1:2*index]};
