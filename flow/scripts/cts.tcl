@@ -13,27 +13,58 @@ proc driver_of {net} {
     return ""
 }
 
-# Place the trace clock gate on the middle of the region's north edge, on the always-on side
+# Find the trace domain's gate and the register group gates
 set gate ""
+set group_gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match u_power_control* [$inst getName]]} {
         if {$gate ne ""} {
-            error "more than one clock gate: [$gate getName], [$inst getName]"
+            error "more than one trace clock gate: [$gate getName], [$inst getName]"
         }
         set gate $inst
+    } else {
+        lappend group_gates $inst
     }
 }
-if {$gate eq "" || ![string match u_power_control* [$gate getName]]} {
+if {$gate eq ""} {
     error "no trace clock gate in power_control"
 }
+puts "Register group gates: [llength $group_gates]"
+
+# Place the trace clock gate on the middle of the region's north edge, on the always-on side
 set region_box [lindex [[$block findRegion PD_TRACE] getBoundaries] 0]
 set gate_x [expr {([$region_box xMin] + [$region_box xMax]) / 2}]
 set gate_y [$region_box yMax]
 $gate setLocation $gate_x $gate_y
 $gate setPlacementStatus PLACED
+
+# Place each group gate at the centre of its registers
+foreach group_gate $group_gates {
+    set net [[$group_gate findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        error "clock gate [$group_gate getName] clocks nothing"
+    }
+    $group_gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $group_gate setPlacementStatus PLACED
+}
 legalize_domains
 detailed_placement
 $gate setPlacementStatus FIRM
+foreach group_gate $group_gates {
+    $group_gate setPlacementStatus FIRM
+}
 lassign [$gate getLocation] x y
 puts [format "Trace clock gate %s at (%.3f, %.3f), region north edge at %.3f" [$gate getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$gate_y / double($dbu)}]]
@@ -76,9 +107,35 @@ set core [$block getCoreArea]
 set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
 set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]
 set gate_clock [$gate findITerm CLK]
-set always_on_loads [lsearch -all -inline -not -exact [clock_loads $port_net] $gate_clock]
+
+# Sort the group gates by the clock and domain that feed them
+# Every group gate hangs from an ungated clock port, so no register sits
+# behind two gates.
+set ahb_net [[$block findBTerm ahb_clk] getNet]
+set gate_clocks [dict create aon {} trace {} ahb {}]
+foreach group_gate $group_gates {
+    set pin [$group_gate findITerm CLK]
+    if {[$pin getNet] eq $port_net} {
+        dict lappend gate_clocks [expr {[cell_domain $group_gate] eq "trace" ? "trace" : "aon"}] $pin
+    } elseif {[$pin getNet] eq $ahb_net} {
+        dict lappend gate_clocks ahb $pin
+    } else {
+        error "clock gate [$group_gate getName] is not clocked from a clock port, but from [[$pin getNet] getName]"
+    }
+}
+set always_on_loads [clock_loads $port_net]
+foreach pin [concat [list $gate_clock] [dict get $gate_clocks aon] [dict get $gate_clocks trace]] {
+    set always_on_loads [lsearch -all -inline -not -exact $always_on_loads $pin]
+}
 buffer_clock_loads $port_net $always_on_loads [list $port_x $port_y] clkbuf_port_core_clk
 buffer_clock_loads $port_net [list $gate_clock] [list $port_x $port_y] clkbuf_port_trace_gate
+set gate_roots {}
+foreach domain {aon trace} {
+    if {[llength [dict get $gate_clocks $domain]]} {
+        buffer_clock_loads $port_net [dict get $gate_clocks $domain] [list $port_x $port_y] clkbuf_port_gates_$domain
+        lappend gate_roots clkbuf_port_gates_$domain
+    }
+}
 set gate_net [[$gate findITerm GCLK] getNet]
 buffer_clock_loads $gate_net [clock_loads $gate_net] [$gate getLocation] clkbuf_gate_trace_clock
 assign_added_cells
@@ -86,7 +143,7 @@ legalize_domains
 detailed_placement
 
 # Fix the root buffers in place, since the tree builder moves a root driver to the middle of its tree
-foreach name {clkbuf_port_core_clk clkbuf_port_trace_gate clkbuf_gate_trace_clock} {
+foreach name [concat {clkbuf_port_core_clk clkbuf_port_trace_gate clkbuf_gate_trace_clock} $gate_roots] {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -112,7 +169,15 @@ set clock_buffers [get_lib_cells [lmap kind {BUF CKINV HB INV} {subst {*/${kind}
 unset_dont_use $clock_buffers
 # Name the nets to build, so that no tree goes above the port and gate buffers
 # The gated branch is then not balanced by the tree builder, but by the steps below.
-set tree_nets [list clkbuf_port_core_clk_out clkbuf_gate_trace_clock_out [[[$block findBTerm ahb_clk] getNet] getName]]
+# Each group gate's own net is named too, since the builder gives a net
+# behind a gate no tree of its own otherwise.
+set tree_nets [list clkbuf_port_core_clk_out clkbuf_gate_trace_clock_out [$ahb_net getName]]
+foreach name $gate_roots {
+    lappend tree_nets ${name}_out
+}
+foreach group_gate $group_gates {
+    lappend tree_nets [[[$group_gate findITerm GCLK] getNet] getName]
+}
 clock_tree_synthesis \
     -clk_nets $tree_nets \
     -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -206,6 +271,29 @@ legalize_domains
 detailed_placement
 check_placement -verbose
 
+# Note the registers behind each group gate
+set gated_registers [dict create]
+set gate_registers [dict create]
+foreach group_gate $group_gates {
+    set gate_name [$group_gate getName]
+    dict set gate_registers $gate_name {}
+    foreach net [tree_nets [[$group_gate findITerm GCLK] getNet]] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [$inst getMaster] ne "NULL"
+                && ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                if {[string match ICG* [[$inst getMaster] getName]]} {
+                    error "clock gate [$inst getName] sits behind clock gate $gate_name"
+                }
+                set name [string map {\\ ""} [$inst getName]]
+                dict set gated_registers $name $gate_name
+                dict lappend gate_registers $gate_name $name
+            }
+        }
+    }
+}
+set sink_delays [dict create]
+
 # Time against the built tree, with the port budgets measured from it
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -224,8 +312,11 @@ proc sink_latencies {} {
         if {[string match ICG* [$cell name]]} {
             continue
         }
+        set name [string map {\\ ""} [sta::get_full_name [$pin instance]]]
         if {[string match fakeram* [$cell name]]} {
             set kind srams
+        } elseif {[dict exists $::gated_registers $name]} {
+            set kind gated_regs
         } elseif {[string match u_$::env(TRACE_MODULE)/* [sta::get_full_name $pin]]} {
             set kind trace_regs
         } else {
@@ -257,6 +348,9 @@ proc sink_latencies {} {
             }
             set early [dict get $arrivals [list $clock $corner min]]
             dict lappend found "$clock $corner $kind" [list [expr {($early + $late) / 2}] $late]
+            if {$corner eq "slow"} {
+                dict set ::sink_delays $name [expr {($early + $late) / 2 * 1e12}]
+            }
         }
     }
     return $found
@@ -285,8 +379,8 @@ proc report_insertion {file stage} {
 
 # Balance the gated branch against the always-on tree with delay buffers at
 # the root of the earlier one
-proc mean_latency {latencies kind} {
-    set times [lmap pair [dict get $latencies "core_clk slow $kind"] {lindex $pair 0}]
+proc mean_latency {latencies kind {clock core_clk}} {
+    set times [lmap pair [dict get $latencies "$clock slow $kind"] {lindex $pair 0}]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
 }
 
@@ -307,6 +401,124 @@ if {$delays} {
     legalize_domains
     detailed_placement
     estimate_parasitics -placement
+}
+
+# Offsets of each group gate's registers from the ungated registers of its clock, in ps
+proc gate_offsets {} {
+    global gate_registers gated_registers block
+    set latencies [sink_latencies]
+    set offsets [dict create]
+    dict for {gate_name names} $gate_registers {
+        set clock [expr {[[[[$block findInst $gate_name] findITerm CLK] getNet] getName] eq [[[$block findBTerm ahb_clk] getNet] getName]
+            ? "ahb_clk" : "core_clk"}]
+        set times {}
+        foreach name $names {
+            if {[dict exists $::sink_delays $name]} {
+                lappend times [dict get $::sink_delays $name]
+            }
+        }
+        if {[llength $times] == 0} {
+            error "no clock arrival for the registers of $gate_name"
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set offsets $gate_name [expr {$mean - [mean_latency $latencies aon_regs $clock]}]
+    }
+    return $offsets
+}
+
+# Put delay buffers in front of a clock pin
+proc delay_clock_pin {inst term count prefix} {
+    global block
+    for {set i 0} {$i < $count} {incr i} {
+        set pin [$inst findITerm $term]
+        buffer_clock_loads [$pin getNet] [list $pin] [$inst getLocation] ${prefix}_$i
+    }
+}
+
+# Balance the group gates against the ungated registers of their clock
+# The gates' root buffer first takes the delay that the latest gate of its
+# root lacks, and each gate then takes what it alone lacks, in steps of one
+# delay buffer. A gate later than the rest cannot be made earlier here.
+set initial_offsets [gate_offsets]
+foreach root $gate_roots {
+    set offsets {}
+    foreach group_gate $group_gates {
+        if {[string match *_[expr {[cell_domain $group_gate] eq "trace" ? "trace" : "aon"}] $root]
+            && [[[$group_gate findITerm CLK] getNet] getName] ne [$ahb_net getName]} {
+            lappend offsets [dict get $initial_offsets [$group_gate getName]]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set delays [expr {$latest < 0 ? int(-$latest / $step + 0.5) : 0}]
+    puts [format "Gates under %s: latest %.1f ps from the ungated registers; %d delay buffers before it" $root $latest $delays]
+    delay_clock_pin [$block findInst $root] A $delays clkbuf_delay_$root
+}
+assign_added_cells
+legalize_domains
+detailed_placement
+estimate_parasitics -placement
+set gate_delays [dict create]
+dict for {gate_name offset} [gate_offsets] {
+    set delays [expr {$offset < 0 ? int(-$offset / $step + 0.5) : 0}]
+    dict set gate_delays $gate_name $delays
+    regsub -all {[^A-Za-z0-9_]} $gate_name _ suffix
+    delay_clock_pin [$block findInst $gate_name] CLK $delays clkbuf_delay_$suffix
+}
+assign_added_cells
+legalize_domains
+detailed_placement
+estimate_parasitics -placement
+
+# Report each group gate: its registers, place, delay buffers and offset
+# A register's gate level counts the gates on its clock path from the port.
+proc gate_levels {inst} {
+    set levels 0
+    set pin [$inst findITerm CLK]
+    while {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        set driver [driver_of [$pin getNet]]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            incr levels
+            set pin [$inst findITerm CLK]
+        } else {
+            set pin [$inst findITerm A]
+        }
+    }
+    return $levels
+}
+
+set final_offsets [gate_offsets]
+set file [open $reports/cts_gates.txt w]
+puts $file [format "%-58s %-5s %-8s %9s %8s %8s %6s %8s %8s" gate domain clock registers "x um" "y um" delays "tree ps" "final ps"]
+foreach group_gate $group_gates {
+    set gate_name [$group_gate getName]
+    lassign [$group_gate getLocation] x y
+    set clock [expr {[[[$group_gate findITerm CLK] getNet] getName] eq [$ahb_net getName] ? "ahb_clk" : "core_clk"}]
+    puts $file [format "%-58s %-5s %-8s %9d %8.1f %8.1f %6d %8.1f %8.1f" $gate_name [cell_domain $group_gate] $clock \
+        [llength [dict get $gate_registers $gate_name]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [dict get $gate_delays $gate_name] [dict get $initial_offsets $gate_name] [dict get $final_offsets $gate_name]]
+}
+set level_count [dict create]
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]
+        || [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    dict incr level_count [gate_levels $inst]
+}
+puts $file "Registers by gate levels on their clock path:"
+foreach levels [lsort -integer [dict keys $level_count]] {
+    puts $file [format "  %d gate levels: %d registers" $levels [dict get $level_count $levels]]
+}
+puts $file "Offsets are of the mean clock arrival of a gate's registers from that of the ungated always-on registers of its clock, at the slow corner, before the gates' delay buffers (tree) and after them (final)"
+close $file
+puts [exec cat $reports/cts_gates.txt]
+if {[tcl::mathfunc::max {*}[dict keys $level_count]] > 1} {
+    error "a register sits behind more than one clock gate"
 }
 
 # Clock the FTQ head data registers later, by buffers on their leaf nets
