@@ -182,3 +182,59 @@ Second review
        sweep takes every bank cycle; the loop runs on the fallback table
        meanwhile.
      - ``test=power_cycle`` with fetch running during the sweep
+
+Clock gating review
+-------------------
+
+The plan for register-level clock gating was reviewed before its design
+work. That review ended after its second finding (DR-20 and DR-21), so it is
+incomplete past them. DR-22 and DR-23 were found by working cases through
+the same plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-20
+     - Every reset is synchronous, and a gate enabled by the load condition
+       alone passes no edge during a reset. A gated sweep row counter would
+       come up at any value and the sweep would skip rows, and a gated event
+       counter would still read its old count on an AHB read in the first
+       cycle after a core reset alone.
+     - serious
+     - A gate's enable is the load condition OR its domain's synchronous
+       reset. Groups without a reset value use the load condition alone.
+     - ``test=core_reset``, ``test=ahb_reset``, ``test=power_cycle``; the
+       sign-off netlist runs from random and all-ones starts
+   * - DR-21
+     - The redirect capture loads on the ``redirect_valid`` input. A gate
+       enable taken only from registers would open one edge late and lose
+       the redirect's address or take it a cycle late.
+     - minor
+     - An enable may come from an input port whose budget leaves the gate's
+       setup met.
+     - ``test=redirect`` (latency at most six cycles); gating setup at the
+       slow corner in every mode (``make gating``)
+   * - DR-22
+     - A group gate inside the trace domain below the domain's gate puts two
+       gates in series. At 35 to 45 ps a gate at the slow corner, the worst
+       insertion delay would pass the 350 ps cap on about 1,300 fill-unit
+       flops.
+     - serious
+     - No path passes two gates. A trace-domain group gate hangs from the
+       ungated core clock and takes the domain enable into its own.
+     - The clock tree's gate report (gate levels per register); own checks
+       ``check-gates`` and ``check-insertion`` on the routed database
+   * - DR-23
+     - Registers that capture AHB data across the core/AHB crossing load
+       under a synchronized qualifier. With that qualifier in a gate enable
+       the data path no longer has the structure of the ``qualified``
+       crossing scheme, and the qualifier would be timed as a gating check.
+     - minor
+     - Crossing receivers keep their enable mux and stay ungated.
+     - Sign-off crossings check; the specification's list of ungated groups

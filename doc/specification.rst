@@ -489,6 +489,73 @@ func_iso   as func_on, clamp control held at 1    trace domain isolated
 shift      ``scan_enable`` 1, ``test_mode`` 1     scan shift at 100 MHz
 =========  =====================================  ==========================
 
+Clock gating
+^^^^^^^^^^^^
+
+Every group of 8 or more flops that shares one load condition and is not
+loaded in every loop has a clock gate of its own, an instance of
+``clock_gate`` (one ICG cell). The gated flops take ``d`` or their reset
+value at every edge of the gated clock, with no enable mux in front of them.
+A gate's enable is the group's load condition, ORed with its domain's
+synchronous reset when the group has a reset value, since a closed gate
+would otherwise hide the reset from its flops. Every enable is a register, a
+short decode of registers or an input port whose budget leaves the gate's
+setup met. Every gate has SE on ``scan_enable``.
+
+No flop sits behind two gates. The gates inside the trace domain take the
+ungated ``core_clk`` and AND the domain enable (the synchronized
+``power_good`` that opens the domain's gate) into their own enable. The
+trace domain's other flops stay behind the domain's gate.
+
+Gated groups, by instance below the top (``u_trace_domain`` abbreviated to
+``td``):
+
+================================================  =====  ===================================================  ========
+Gate                                              Flops  Enable                                               Reset in
+================================================  =====  ===================================================  ========
+``u_ftq.store_entries[i]``, 17 gates              126    ``write_valid`` and write pointer equal to i         no
+``u_register_file.counters[i]``, 9 gates          32     counter's step nonzero or a register write to it     yes
+``u_redirect_input.u_redirect_clock_gate``        79     ``redirect_valid`` input, outside reset              no
+``u_fallback_table.u_sweep_clock_gate``           9      sweep running                                        yes
+``u_fallback_table.u_block_start_clock_gate``     47     a taken branch in the registered retire slots        no
+``u_ahb_bridge.u_request_address_clock_gate``     11     address phase taken while idle, outside reset        no
+``u_ahb_bridge.u_request_write_data_...``         32     request raised for a write, outside reset            no
+``td.fill.queue.entry[i]``, 4 gates               197    fill queue accepts a trace at tail i                 no
+``td.fill.engine.way[w]``, 4 gates                128    ``capture_q[w]``                                     no
+``td.fill.engine.u_fields_clock_gate``            197    a trace starts                                       no
+``td.fill.engine.u_write_clock_gate``             139    Load state                                           no
+``td.fill.engine.u_flags_clock_gate``             12     a trace starts, or Compare state                     no
+``td.fill.engine.u_confidence_clock_gate``        12     Compare state, no trace starting                     no
+``td.sweep.u_row_clock_gate``                     8      sweep steps a row                                    yes
+``td.sweep.u_bank_done_clock_gate``               8      sweep running                                        yes
+================================================  =====  ===================================================  ========
+
+The flop counts are those of the RTL, 4,284 flops in 47 gates, beside the
+trace domain's own gate. The AHB request registers have no reset, and a
+request that an AHB reset cuts off can still be served on the core side
+afterwards, so their gates stay closed in reset and keep the request.
+
+Groups of 8 or more flops that are not gated:
+
+===================================================  =====  ==============================================
+Registers                                            Flops  Reason
+===================================================  =====  ==============================================
+FTQ head registers and ``head_valid_q``              219    port registers, clocked late against the
+                                                            fetch port's output budget
+``target_select`` start, history and base            143    next-fetch loop registers, loaded every loop
+trace domain lookup registers, ``trace_select`` hit  259    next-fetch loop registers, loaded every loop
+fallback ``queue0_q``, ``queue1_q``                  114    load condition depends on this cycle's
+                                                            trace hit through the index hash
+trace builder open-trace registers (start,           156    load conditions are as late as the data
+snapshot, block low, target, slots)                         they load
+trace builder input and output stages, history       327    loaded every cycle
+``retire_record_q``, ``read_tag_q``, event flags     219    loaded every cycle
+``response_read_data``, ``response_error``,          65     crossing receivers, whose enable mux keeps
+``ahb_hrdata``                                              the crossing's qualifier in the data path
+===================================================  =====  ==============================================
+
+Synchronizers, reset synchronizers and ``power_control`` are never gated.
+
 Test
 ^^^^
 
@@ -497,7 +564,9 @@ location. Chains never leave their power domain: eight always-on chains,
 with a lockup latch where a chain passes from one clock to the other, and
 four trace-domain chains. Each domain's chains are equal to within one flop,
 so the always-on chains shift while the trace domain is off. The trace scan
-outputs pass clamps. Clock gates are ICG cells with SE on ``scan_enable``.
+outputs pass clamps. Every clock gate has SE on ``scan_enable``, so the chains
+shift through every gated flop, and in capture the gates work as in
+function.
 
 In shift every port has half of the 10 ns tester period each way. The
 tester sets ``power_isolate`` before the chains shift and holds it, and it
@@ -580,6 +649,18 @@ leaf's parent. Delay buffers at the earlier root balance the gated branch
 against the always-on tree. The latency of a sink is the mean of its early
 and late arrivals, as sign-off takes it; the late arrival carries the 5%
 derate on top.
+
+Each group gate is placed at the centre of its registers and drives a tree
+of its own below it, so the gate takes the place of the upper leaf levels.
+The always-on group gates and the trace-domain group gates are fed from the
+port by a root buffer each, whose trees reach the gates. Delay buffers in
+front of those roots bring the latest gate's registers level with the
+ungated always-on registers, and delay buffers in front of each gate then
+bring its registers to within half a buffer delay of them. The AHB gates
+hang from the ``ahb_clk`` tree and take delay buffers of their own alike.
+The tree stage reports every gate with its registers, place, delay buffers
+and offset, and the gate levels of every register, and stops when a
+register sits behind two gates.
 
 The FTQ head data registers hang two more SLVT buffers below their leaves,
 about 40 ps later than their neighbours. They capture ``fetch_ready``,
