@@ -660,7 +660,9 @@ unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+inputs_undriven
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+inputs_driven
 
 # Legalize the repair buffers in their domains
 assign_added_cells
