@@ -3,7 +3,31 @@
 # but for its implant, is swapped in, so that no cell or wire moves. A trial
 # that also resized and buffered changed 1,292 cells, and detailed routing
 # then started again from 23,354 markers.
-set input $::env(FLOW_DIR)/$::env(ECO_FROM)
+set round $::env(ECO_ROUND)
+set flow_dir $::env(FLOW_DIR)
+
+# Skip a round after one that swapped no cell, keeping the last database
+if {$round > 1} {
+    set previous [expr {$round - 1}]
+    set file [open $flow_dir/eco_swapped_$previous.txt]
+    set count [string trim [read $file]]
+    close $file
+    if {$count == 0} {
+        set line "round $round skipped: round $previous swapped no cells"
+        foreach name [list eco_timing_$round.txt eco_timing.txt] {
+            set file [open $flow_dir/reports/$name [expr {$name eq "eco_timing.txt" ? "a" : "w"}]]
+            puts $file $line
+            close $file
+        }
+        set file [open $flow_dir/eco_swapped_$round.txt w]
+        puts $file 0
+        close $file
+        puts "Round $round skipped: round $previous swapped no cells, eco.odb kept from round $previous"
+        exit
+    }
+}
+
+set input $flow_dir/$::env(ECO_FROM)
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_propagated_clock [all_clocks]
@@ -19,7 +43,6 @@ proc read_extracted {} {
     reread_constraints
 }
 read_extracted
-set round $::env(ECO_ROUND)
 set file [open $reports/eco_timing_$round.txt w]
 report_slack $file "round $round, before the swaps, extracted"
 
@@ -42,7 +65,7 @@ proc routed_nets {} {
 set routed [routed_nets]
 
 # Make the swaps that the resizer chose
-set swaps [open $flow_dir/eco_swaps_$::env(ECO_ROUND).txt]
+set swaps [open $flow_dir/eco_swaps_$round.txt]
 foreach line [split [string trim [read $swaps]] "\n"] {
     if {$line eq ""} {
         continue
@@ -122,6 +145,9 @@ if {[routed_nets] != $routed} {
 }
 puts $file "cells swapped to another threshold voltage: $swapped"
 write_db $flow_dir/eco.odb
+set count_file [open $flow_dir/eco_swapped_$round.txt w]
+puts $count_file $swapped
+close $count_file
 
 # Time the repaired design
 read_extracted

@@ -3,7 +3,27 @@
 # which it needs, and this session writes only their list. In a trial that
 # wrote its database, that database extracted to 5% less wire; without
 # global routing the resizer crashed on its first swap.
-set input $::env(FLOW_DIR)/$::env(ECO_FROM)
+set round $::env(ECO_ROUND)
+set flow_dir $::env(FLOW_DIR)
+
+# Skip a round after one that swapped no cell
+# It would start from the same database and choose the same swaps again.
+if {$round == 1} {
+    file delete {*}[glob -nocomplain $flow_dir/eco_swapped_*.txt]
+} else {
+    set previous [expr {$round - 1}]
+    set file [open $flow_dir/eco_swapped_$previous.txt]
+    set count [string trim [read $file]]
+    close $file
+    if {$count == 0} {
+        set file [open $flow_dir/eco_swaps_$round.txt w]
+        close $file
+        puts "Round $round skipped: round $previous swapped no cells"
+        exit
+    }
+}
+
+set input $flow_dir/$::env(ECO_FROM)
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_propagated_clock [all_clocks]
@@ -36,7 +56,7 @@ repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -setup_mar
 
 # Write the swaps to a threshold-voltage twin, and drop any other change
 # The resizer sized a cell up in one run even with only vt_swap asked for.
-set file [open $flow_dir/eco_swaps_$::env(ECO_ROUND).txt w]
+set file [open $flow_dir/eco_swaps_$round.txt w]
 set count 0
 set dropped 0
 foreach inst [$block getInsts] {
