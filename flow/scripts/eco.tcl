@@ -46,8 +46,11 @@ read_extracted
 set file [open $reports/eco_timing_$round.txt w]
 report_slack $file "round $round, before the swaps, extracted"
 
-# Note the worst hold slack, every cell's master and its place, and the routed nets
+# Note the worst hold slack with the inputs undriven, every cell's master and
+# its place, and the routed nets
+inputs_undriven
 set hold_floor [expr {min([sta::worst_slack_scene [sta::find_scene fast] min], 0.0)}]
+inputs_driven
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
@@ -96,6 +99,7 @@ proc swapped_masters {} {
 set reverted 0
 for {set pass 0} {$pass < 20} {incr pass} {
     read_extracted
+    inputs_undriven
     set swapped [swapped_masters]
     set undo [dict create]
     foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \

@@ -49,11 +49,19 @@ foreach command $sdc_queries {
         return $result
     }]
 }
+rename ::set_driving_cell ::sdc_set_driving_cell
+set ::input_drivers {}
+proc ::set_driving_cell {args} {
+    lappend ::input_drivers $args
+    ::sdc_set_driving_cell {*}$args
+}
 read_sdc $::env(SDC_FILE)
 foreach command $sdc_queries {
     rename ::$command {}
     rename ::sdc_query_$command ::$command
 }
+rename ::set_driving_cell {}
+rename ::sdc_set_driving_cell ::set_driving_cell
 
 # Set the wire parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -104,6 +112,45 @@ proc route_markers {report} {
 proc reread_constraints {} {
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
+}
+
+# Time the data inputs with no driving cell, for hold repair
+# The chip's drivers are not known, and a bare port gives the fastest edge
+# there, which is the one that hold must meet. Run 14's views read -5.1 ps
+# of hold behind scan_trace_in[0] undriven where sign-off's driver read +8.2.
+proc inputs_undriven {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set ports {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_ports} {
+            lappend ports $port
+        }
+    }
+
+    # Clear each port's driving cell before its transition is set
+    # OpenSTA times a port by its driving cell whenever one is set, and
+    # set_input_transition alone left the constraints' BUFx2 in force.
+    foreach port $ports {
+        sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+    }
+    set_input_transition 0 $ports
+    puts "Inputs undriven: [llength $ports] data inputs at 0 ps transition"
+}
+
+# Drive the inputs by the constraints' driving cells again
+proc inputs_driven {} {
+    if {![llength $::input_drivers]} {
+        error "the constraints set no driving cell to restore"
+    }
+    foreach arguments $::input_drivers {
+        set_driving_cell {*}$arguments
+    }
+    puts "Inputs driven by the constraints' driving cells again"
 }
 
 # The signal nets that the markers of a detailed router's report name

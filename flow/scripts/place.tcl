@@ -109,7 +109,9 @@ legalize
 estimate_parasitics -placement
 report_timing_summary "repair_timing setup"
 
+inputs_undriven
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+inputs_driven
 
 # Clear the slews that sizing and legalization left over the limit
 unset_case_analysis $test_ports

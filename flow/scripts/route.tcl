@@ -70,7 +70,9 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
+inputs_undriven
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+inputs_driven
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

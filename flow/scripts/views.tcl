@@ -358,7 +358,20 @@ foreach {label pins} [list registers $registers srams $srams] {
     }
 }
 puts $file [format "worst setup slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $file [format "worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $file [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+# Judge hold with the inputs undriven, as the session reads them
+# A bare port gives the fastest edge that the chip's unknown drivers can,
+# and every input must meet hold at the fast corner with it.
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set path_end [lindex [find_timing_paths -from [all_inputs] -path_delay min -sort_by_slack] 0]
+puts $file [format "worst hold slack %.1f ps, inputs undriven" $hold]
+if {$path_end ne ""} {
+    puts $file [format "worst hold slack from an input %.1f ps, undriven, %s to %s" [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
 close $file
 puts [exec cat $reports/views_$corner.txt]
+if {$corner eq "fast" && $hold < 0} {
+    error [format "hold slack %.1f ps at the fast corner with the inputs undriven" $hold]
+}
