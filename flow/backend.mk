@@ -200,3 +200,25 @@ $(MODEL_VIEWS): $(VIEW_PREFIX)_%.lib: $(STAMPS)/views.hash $(VIEW_PREFIX)_slow.s
 	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/views.tcl)
 
 views: $(DESIGN_VIEWS) $(MODE_VIEWS) $(MODEL_VIEWS) $(STAMPS)/views_readback.pass
+
+# Clock-gating checks at every gate's enable, in every mode at both corners,
+# on the final database and the parasitics that the views stage extracted.
+# Each mode and corner takes a session of its own, since one with both
+# corners gives the fast corner the slow delays.
+GATING_INPUTS := $(BUILD)/final.odb $(SDC_FILE) $(FLOW_SCRIPTS)/gating_report.tcl
+
+define gating_mode
+	$(call run_stage,gating_$(1)_$(2),env GATING_CORNER=$(1) GATING_MODE=$(2) GATING_MODES="$(VIEWS_MODES)" \
+	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/gating_report.tcl)
+
+endef
+
+.PHONY: gating
+$(STAMPS)/gating_%.pass: $(GATING_INPUTS) $(VIEW_PREFIX)_%.spef
+	@rm -f $@
+	$(foreach mode,$(VIEWS_MODES),$(call gating_mode,$*,$(mode)))
+	$(call run_stage,gating_$*,env GATING_CORNER=$* GATING_MODES="$(VIEWS_MODES)" $(OPENROAD_RUN) \
+	  $(FLOW_SCRIPTS)/gating_report.tcl)
+	@touch $@
+
+gating: $(STAMPS)/gating_slow.pass $(STAMPS)/gating_fast.pass
