@@ -55,14 +55,15 @@ proc port_behind {net} {
     return ""
 }
 
-# Follow a clock pin back to its port, through buffers and clock gates
+# Follow a clock pin back to its port, through buffers and clock gates, and
+# return the port and the gates passed, nearest first
 proc clock_source {iterm} {
-    set gated 0
+    set gates {}
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [list [$bterm getName] $gated]
+                return [list [$bterm getName] $gates]
             }
         }
         set driver [driver_of $net]
@@ -72,7 +73,7 @@ proc clock_source {iterm} {
         set inst [$driver getInst]
         set master [$inst getMaster]
         if {[string match ICG* [$master getName]]} {
-            set gated 1
+            lappend gates [$inst getName]
             set net [[$inst findITerm CLK] getNet]
         } elseif {[is_buffer $master]} {
             set net [[$inst findITerm A] getNet]
@@ -80,7 +81,7 @@ proc clock_source {iterm} {
             break
         }
     }
-    return [list "" $gated]
+    return [list "" $gates]
 }
 
 # Number a point along a Hilbert curve over the die, so that a run of
@@ -131,27 +132,38 @@ foreach inst [$block getInsts] {
 }
 
 # Sort the scan flops by domain and clock
+# A trace flop sits behind the domain's gate or a register group's gate, and
+# an always-on flop behind no gate or an always-on group's gate, never behind
+# two in series.
 set flops(trace) {}
 set flops(core) {}
 set flops(ahb) {}
 set first_stages {}
+set gate_flops [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match SDF* [$master getName]]} {
         continue
     }
     set name [$inst getName]
-    lassign [clock_source [$inst findITerm CLK]] port gated
+    lassign [clock_source [$inst findITerm CLK]] port gates
     if {[port_behind [[$inst findITerm SE] getNet]] ne "scan_enable"} {
         error "scan flop $name has its SE pin off scan_enable"
     }
+    if {[llength $gates] > 1} {
+        error "scan flop $name is behind [llength $gates] clock gates in series: [join $gates {, }]"
+    }
+    set gate [lindex $gates 0]
+    if {$gate ne ""} {
+        dict incr gate_flops $gate
+    }
     if {[string match $trace_prefix* $name]} {
-        if {$port ne "core_clk" || !$gated} {
+        if {$port ne "core_clk" || $gate eq ""} {
             error "trace flop $name is not on the gated core clock ($port)"
         }
         lappend flops(trace) $inst
-    } elseif {$gated} {
-        error "always-on flop $name is on a gated clock"
+    } elseif {[string match $trace_prefix* $gate]} {
+        error "always-on flop $name is behind the trace domain's gate $gate"
     } elseif {$port eq "core_clk"} {
         lappend flops(core) $inst
     } elseif {$port eq "ahb_clk"} {
@@ -170,6 +182,42 @@ puts [format "Scan flops: %d always-on on core_clk, %d always-on on ahb_clk, %d 
 puts "Synchronizer first stages: [llength $first_stages]"
 foreach name $first_stages {
     puts "  $name"
+}
+
+# Report every clock gate by domain, with the net on its test enable and its flops
+# Each gate's SE must come from the scan_enable port, so that every gate
+# passes the clock while the chains shift.
+set gate_faults {}
+set gate_count 0
+set file [open $reports/scan_gates.txt w]
+puts $file [format "%-56s %-10s %-28s %6s" gate domain "SE net" flops]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gate_count
+    set name [$inst getName]
+    set domain [expr {[string match $trace_prefix* $name] ? "trace" : "always-on"}]
+    set enable_net [[$inst findITerm SE] getNet]
+    set enable_name [expr {$enable_net eq "NULL" ? "none" : [$enable_net getName]}]
+    set fanout [expr {[dict exists $gate_flops $name] ? [dict get $gate_flops $name] : 0}]
+    puts $file [format "%-56s %-10s %-28s %6d" $name $domain $enable_name $fanout]
+    if {$enable_net eq "NULL" || [port_behind $enable_net] ne "scan_enable"} {
+        lappend gate_faults "clock gate $name has SE on $enable_name, not on the scan_enable port"
+    }
+    lassign [clock_source [$inst findITerm CLK]] port upstream
+    if {[llength $upstream]} {
+        lappend gate_faults "clock gate $name is clocked through [join $upstream {, }], gates in series"
+    }
+    if {$port eq ""} {
+        lappend gate_faults "clock gate $name is clocked from no port"
+    }
+}
+puts $file "clock gates: $gate_count, flops behind them: [tcl::mathop::+ 0 {*}[dict values $gate_flops]]"
+close $file
+puts [exec cat $reports/scan_gates.txt]
+if {[llength $gate_faults]} {
+    error "[llength $gate_faults] clock gate faults: [join $gate_faults {; }]"
 }
 
 # Split a domain's flop count into chains of equal length within one flop
@@ -452,7 +500,7 @@ proc stitch {path in_port label} {
     set previous ""
     set latches 0
     foreach flop $path {
-        lassign [clock_source [$flop findITerm CLK]] port gated
+        set port [lindex [clock_source [$flop findITerm CLK]] 0]
         if {$previous ne "" && $port ne [lindex [clock_source [$previous findITerm CLK]] 0]} {
             # Hold the data across the clock change with a low-transparent latch
             # on the launching clock, so the capturing flop sees it half a cycle late
@@ -594,10 +642,9 @@ proc trace_chain {in_port out_port} {
         if {$kind eq "flop"} {
             incr flops
             set domain [expr {[string match $trace_prefix* [$object getName]] ? "trace" : "always-on"}]
-            lassign [clock_source [$object findITerm CLK]] clock gated
-            if {$gated} {
-                append clock " gated"
-            }
+            # A gated branch is the same clock, balanced by the tree, so only
+            # a change of port needs a lockup latch
+            set clock [lindex [clock_source [$object findITerm CLK]] 0]
             incr length [distance $point [center $object]]
             set point [center $object]
             if {[lindex $domains end] ne $domain} {
