@@ -12,7 +12,7 @@ LAYOUT_ASPECT_TOLERANCE      ?= 0.1
 LAYOUT_SLVT_SHARE            ?= 0.32
 LAYOUT_INSERTION_PS          ?= 350
 
-LAYOUT_CHECKS := outline slvt insertion
+LAYOUT_CHECKS := outline slvt insertion gates
 LAYOUT_TARGETS := $(foreach check,$(LAYOUT_CHECKS),check-$(check) check-$(check)-fault)
 
 .PHONY: check-layout $(LAYOUT_TARGETS)
@@ -21,7 +21,7 @@ $(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
 export LAYOUT_DB LAYOUT_SPEF LAYOUT_DIR LAYOUT_UTILIZATION_TOLERANCE LAYOUT_ASPECT_TOLERANCE LAYOUT_SLVT_SHARE \
   LAYOUT_INSERTION_PS
 
-check-layout: check-outline check-slvt check-insertion
+check-layout: check-outline check-slvt check-insertion check-gates
 
 # Run one check, keeping its log
 define layout_check
@@ -70,6 +70,14 @@ check-insertion:
 
 check-insertion-fault:
 	$(call layout_fault,insertion,tests/layout/faults/broken_clock.tcl,clock_pins:.*1.with.no.clock insertion:.*.srams.)
+
+# Clock gates: every register behind one gate at most, every gate's SE on
+# scan_enable; run it on the database after the clock tree or the final one
+check-gates:
+	$(call layout_check,gates)
+
+check-gates-fault:
+	$(call layout_fault,gates,tests/faults/stacked_gate.tcl,series:.*behind.two.or.more.gates)
 
 # Timing model check: the func_on model of each corner against the routed
 # block, read from the views as they stand (make views first)

@@ -52,7 +52,7 @@ signoff run "$config" -j "$threads" --out build/signoff/full "${record[@]}" > "$
 command_pid=$!
 
 # Run the project's own checks, each beside its planted fault
-for name in floorplan outline slvt insertion model control-x power-cycle scan-shift; do
+for name in floorplan outline slvt insertion gates model control-x power-cycle scan-shift; do
     check "$name" make "check-$name"
     check "$name-fault" make "check-$name-fault"
 done
