@@ -204,7 +204,9 @@ views: $(DESIGN_VIEWS) $(MODE_VIEWS) $(MODEL_VIEWS) $(STAMPS)/views_readback.pas
 # Clock-gating checks at every gate's enable, in every mode at both corners,
 # on the final database and the parasitics that the views stage extracted.
 # Each mode and corner takes a session of its own, since one with both
-# corners gives the fast corner the slow delays.
+# corners gives the fast corner the slow delays. GATING_DB and GATING_SPEF
+# in the environment time another database (GATING_SPEF=none reads no
+# parasitics).
 GATING_INPUTS := $(BUILD)/final.odb $(SDC_FILE) $(FLOW_SCRIPTS)/gating_report.tcl
 
 define gating_mode

@@ -96,7 +96,7 @@ if {$mode eq ""} {
     puts $file ""
     puts $file "Registers counts the register clock pins behind a gate, and untimed those of"
     puts $file "them with no clock in the mode. A gate whose SE is held at 1 passes no rising"
-    puts $file "edge in OpenSTA, so in shift its registers are left untimed here."
+    puts $file "edge in OpenSTA, so in shift its registers may be left untimed here."
     puts $file ""
     puts $file [format "%-56s %9s %20s %20s" gate registers "worst setup" "worst hold"]
     foreach key [lsort [dict keys $gates "* registers"]] {
