@@ -95,8 +95,9 @@ if {$mode eq ""} {
     }
     puts $file ""
     puts $file "Registers counts the register clock pins behind a gate, and untimed those of"
-    puts $file "them with no clock in the mode. A gate whose SE is held at 1 passes no rising"
-    puts $file "edge in OpenSTA, so in shift its registers may be left untimed here."
+    puts $file "them that no clock edge reaches in the mode. A gate whose SE or ENA is held at 1"
+    puts $file "passes no rising edge in OpenSTA, so in shift its registers are untimed here"
+    puts $file "and must be judged by sign-off."
     puts $file ""
     puts $file [format "%-56s %9s %20s %20s" gate registers "worst setup" "worst hold"]
     foreach key [lsort [dict keys $gates "* registers"]] {
@@ -176,7 +177,13 @@ proc gates_behind {iterm} {
     return $gates
 }
 
-# Count the register clock pins behind each gate, and those left without a clock
+# Count the register clock pins behind each gate, and those that no clock edge reaches
+# A gate held open by SE still lists the clock at its output, but with no
+# arrival there, so the arrival is what tells a timed pin.
+proc has_edge {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    return [expr {![catch {expr {abs($arrival) < 1e30}} finite] && $finite}]
+}
 set registers [dict create]
 set untimed [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -189,7 +196,7 @@ foreach pin [all_registers -clock_pins] {
     }
     set gate [lindex $gates 0]
     dict incr registers $gate
-    if {![llength [get_property $pin clocks]]} {
+    if {![llength [get_property $pin clocks]] || ![has_edge $pin]} {
         dict incr untimed $gate
     }
 }
