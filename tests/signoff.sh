@@ -40,6 +40,7 @@ if [ ! -f build/views/next_fetch_predictor.v ]; then
     exit 1
 fi
 check bumps make check-bumps
+check gating make gating
 
 # Run the command whole in the background, beside the own checks, which
 # take one or two threads each; with RECORD=1 it renews runs/signoff.csv
