@@ -31,6 +31,7 @@ if {$mode eq ""} {
         set untimed 0
         set count 0
         set names {}
+        set unchecked [dict create]
         foreach line $lines {
             if {[regexp {^gate (\S+) setup (\S+) hold (\S+) registers (\d+) untimed (\d+)$} $line \
                     -> name setup hold behind loose]} {
@@ -40,7 +41,11 @@ if {$mode eq ""} {
                 incr untimed $loose
                 foreach {check slack} [list setup $setup hold $hold] {
                     if {$slack eq "none"} {
-                        lappend failures "$name has no $check check at ENA in $mode"
+                        if {$mode eq "shift"} {
+                            dict set unchecked $name 1
+                        } else {
+                            lappend failures "$name has no $check check at ENA in $mode"
+                        }
                         continue
                     }
                     if {![string is double -strict $slack]} {
@@ -71,7 +76,7 @@ if {$mode eq ""} {
         } elseif {$count != $expected} {
             lappend failures "mode $mode reports $count of $expected gates"
         }
-        lappend rows [list $mode $count $worst_setup $worst_hold $registers $untimed]
+        lappend rows [list $mode $count $worst_setup $worst_hold $registers $untimed [dict size $unchecked]]
         lappend mode_gates $names
         unset -nocomplain expected
     }
@@ -88,16 +93,19 @@ if {$mode eq ""} {
     set file [open $reports/gating_$corner.txt w]
     puts $file "Clock-gating checks at ENA against CLK, $corner corner, slack in ps"
     puts $file ""
-    puts $file [format "%-9s %6s %12s %12s %10s %9s" mode gates "worst setup" "worst hold" registers untimed]
+    puts $file [format "%-9s %6s %12s %12s %10s %9s %10s" mode gates "worst setup" "worst hold" registers untimed unchecked]
     foreach row $rows {
-        lassign $row mode count setup hold registers untimed
-        puts $file [format "%-9s %6d %12s %12s %10d %9d" $mode $count $setup $hold $registers $untimed]
+        lassign $row mode count setup hold registers untimed unchecked
+        puts $file [format "%-9s %6d %12s %12s %10d %9d %10d" $mode $count $setup $hold $registers $untimed $unchecked]
     }
     puts $file ""
     puts $file "Registers counts the register clock pins behind a gate, and untimed those of"
     puts $file "them that no clock edge reaches in the mode. A gate whose SE or ENA is held at 1"
     puts $file "passes no rising edge in OpenSTA, so in shift its registers are untimed here"
-    puts $file "and must be judged by sign-off."
+    puts $file "and must be judged by sign-off. Unchecked counts the gates with no check at"
+    puts $file "ENA. In shift, scan_enable holds every SE at 1, so ENA decides nothing there,"
+    puts $file "and an enable that starts only at such untimed registers has no path; that is"
+    puts $file "reported, not failed. In the functional modes a gate without a check fails."
     puts $file ""
     puts $file [format "%-56s %9s %20s %20s" gate registers "worst setup" "worst hold"]
     foreach key [lsort [dict keys $gates "* registers"]] {
