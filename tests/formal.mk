@@ -5,10 +5,12 @@ FORMAL_SECONDS ?= 1800
 
 # Each proof must end as proved, each fault run with a counterexample
 # Mutant 9 is proved in parts: the arbiter, a pair of banks, and the two
-# units that read the banks, the trace select and the fill engine.
-FORMAL_PROOFS := fill_s22 fill_s99 arbiter_s9 bank_pair select_s9 engine_s9
-FORMAL_FAULTS := fill_s22_fault fill_s99_fault arbiter_s9_fault bank_pair_loose select_s9_loose \
-  engine_s9_loose
+# units that read the banks, the trace select and the fill engine. The gate
+# model proof shows that a flop behind a clock gate, as the other proofs take
+# it, is the cell's latch and gate.
+FORMAL_PROOFS := gate_model fill_s22 fill_s99 arbiter_s9 bank_pair select_s9 engine_s9
+FORMAL_FAULTS := gate_model_fault fill_s22_fault fill_s99_fault arbiter_s9_fault bank_pair_loose \
+  select_s9_loose engine_s9_loose
 
 # The proof of mutant 9 over the whole trace domain, banks and sweep cut
 # out, with its two faults. Its pdr run ends undecided at 1800 s, so it is

@@ -15,18 +15,56 @@ work=$build/$name
 rm -rf "$work"
 mkdir -p "$work"
 
-fill_files="$rtl/index_hash.v $rtl/trace_builder.v $rtl/fill_queue.v $rtl/fill_unit.v"
-domain_files="$rtl/index_hash.v $rtl/trace_select.v $rtl/trace_builder.v"
+cell=$root/tests/formal/clock_gate_cell.v
+fill_files="$rtl/clock_gate.v $rtl/index_hash.v $rtl/trace_builder.v $rtl/fill_queue.v $rtl/fill_unit.v"
+domain_files="$rtl/clock_gate.v $rtl/index_hash.v $rtl/trace_select.v $rtl/trace_builder.v"
 domain_files+=" $rtl/fill_queue.v $rtl/fill_engine.v $rtl/fill_unit.v $rtl/trace_domain.v $rtl/trace_bank.v"
+
+# Move each flop behind a clock gate to the gate's clock, with the gate's
+# enable as its own
+# Every gate takes the one root clock. The cell's latch is open while CLK is
+# low and holds ENA or SE through the high phase, so GCLK rises exactly at a
+# root edge before which ENA or SE was 1, and a gated flop then takes D as an
+# enable flop on the root clock does. The gate_model proof checks this on
+# the cell model. The pass finds the gates by their latches; none may be
+# left, or a gated flop would be clocked in every cycle.
+ungate() {
+    cat <<YS
+formalff -declockgate
+opt_clean
+select -assert-none t:\$dlatch
+YS
+}
+
+# Tie the fill unit's gate pins as the wrappers in sweep_bit.sv do
+# The chip clocks the domain by the core clock gated with this same enable
+# and scan enable, so while scan enable is 0 a cycle with the enable off
+# clocks no flop of the domain at all and only repeats a state. The core
+# clock is therefore the domain clock and the enable is on, which leaves
+# each gate on its own load condition. Scan enable opens every gate only for
+# the shift, which the inserted scan flops do instead of the RTL, so it is 0.
+fill_pins() {
+    cat <<YS
+cd fill_unit
+delete -port w:core_clock w:clock_enable w:scan_enable
+connect -set core_clock clock
+connect -set clock_enable 1'b1
+connect -set scan_enable 1'b0
+cd
+YS
+}
 
 # Read one side of a fill unit miter, flattened, memories as flip-flops from zero
 fill_side() {
     cat <<YS
+read_verilog -icells $cell
 read_verilog $fill_files $1
 hierarchy -check -top fill_unit
 proc
+$(fill_pins)
 flatten
 memory -nomap
+$(ungate)
 memory_map
 setundef -zero -init
 opt_clean
@@ -40,6 +78,7 @@ YS
 # frames, so its outputs become shared free inputs instead.
 domain_side() {
     cat <<YS
+read_verilog -icells $cell
 read_verilog $domain_files $1
 read_verilog -lib $root/tb/macros/fakeram_256x128.v $rtl/trace_sweep.v
 hierarchy -check -top trace_domain
@@ -50,6 +89,7 @@ expose -evert t:trace_sweep
 expose w:bank_enable w:bank_write w:bank_row w:bank_write_data
 expose -input w:bank_read_data
 memory -nomap
+$(ungate)
 memory_map
 setundef -zero -init
 opt_clean
@@ -134,21 +174,61 @@ case $name in
         case $name in *_loose) expect=failed loose=1 ;; *) expect=proved loose=0 ;; esac
         case $name in
             select_*) top=select_pair files="$rtl/trace_select.v" ;;
-            engine_*) top=engine_pair files="$rtl/fill_engine.v" ;;
+            engine_*) top=engine_pair files="$rtl/clock_gate.v $rtl/fill_engine.v" ;;
             *) top=fill_pair files="$fill_files $rtl/fill_engine.v" ;;
         esac
         {
+            echo "read_verilog -icells $cell"
             echo "read_verilog -formal -sv $root/tests/formal/sweep_bit.sv"
             echo "read_verilog $files"
             echo "hierarchy -check -top $top -chparam LOOSE $loose"
             echo "proc"
             echo "flatten"
             echo "memory -nomap"
+            ungate
             echo "memory_map"
             echo "setundef -zero -init"
             echo "chformal -lower"
             echo "miter -assert $top miter"
             echo "chformal -remove miter"
+            echo "hierarchy -top miter"
+        } > "$work/model.ys"
+        ;;
+    gate_model|gate_model_fault)
+        # The gated register as the other proofs model it, an enable flop on
+        # the root clock, against the cell's latch and gate themselves, both
+        # taken through clk2fflogic, where the clock is an input that moves in
+        # any step and the inputs change while it is high as well as low.
+        # The fault opens the latch while CLK is high instead, which passes a
+        # change of ENA in the high phase as an extra edge.
+        case $name in *_fault) expect=failed ;; *) expect=proved ;; esac
+        latch_cell=$cell
+        if [ "$name" = gate_model_fault ]; then
+            latch_cell=$work/clock_gate_cell_open_high.v
+            sed 's/EN_POLARITY(1.b0)/EN_POLARITY(1'"'"'b1)/' "$cell" > "$latch_cell"
+            if cmp -s "$cell" "$latch_cell"; then
+                echo "[$name] FAIL: the edit of the latch matched nothing in $cell"
+                exit 1
+            fi
+        fi
+        {
+            for side in enable:$cell latch:$latch_cell; do
+                echo "read_verilog -icells ${side#*:}"
+                echo "read_verilog $rtl/clock_gate.v $root/tests/formal/gate_flop.v"
+                echo "hierarchy -check -top gate_flop"
+                echo "proc"
+                echo "flatten"
+                if [ "${side%%:*}" = enable ]; then
+                    ungate
+                fi
+                echo "clk2fflogic -nopeepopt"
+                echo "setundef -zero -init"
+                echo "rename gate_flop gate_${side%%:*}"
+                echo "design -stash gate_${side%%:*}"
+            done
+            echo "design -copy-from gate_enable -as gate_enable gate_enable"
+            echo "design -copy-from gate_latch -as gate_latch gate_latch"
+            echo "miter -equiv -flatten gate_enable gate_latch miter"
             echo "hierarchy -top miter"
         } > "$work/model.ys"
         ;;

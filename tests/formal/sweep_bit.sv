@@ -126,9 +126,10 @@ module domain_pair #(
     wire [1023:0]        mutant_read_data;
     wire [7:0]           related;
 
-    // Connect both domains to the same inputs
+    // Connect both domains to the same inputs, the gates as prove.sh ties them
     `define DOMAIN_PORTS(OUT, PINS, WRITE, READ) \
-        .clock(clock), .reset(reset), .fill_enable(fill_enable), \
+        .clock(clock), .core_clock(clock), .clock_enable(1'b1), .scan_enable(1'b0), \
+        .reset(reset), .fill_enable(fill_enable), \
         .loop_valid(loop_valid), .loop_way_index(loop_way_index), .loop_way_valid(loop_way_valid), \
         .loop_start_tag(loop_start_tag), .loop_path_tag(loop_path_tag), \
         .loop_start_low(loop_start_low), .loop_history(loop_history), \
@@ -147,7 +148,8 @@ module domain_pair #(
         .bank_write_data(WRITE), .bank_read_data(READ), \
         .\sweep.sweep_request (sweep_request), .\sweep.sweep_row (sweep_row), \
         .\sweep.sweep_done (sweep_done), .\sweep.sweep_grant (PINS[87:80]), \
-        .\sweep.clock (), .\sweep.reset ()
+        .\sweep.clock (), .\sweep.core_clock (), .\sweep.clock_enable (), \
+        .\sweep.scan_enable (), .\sweep.reset ()
 
     domain_original original (
         `DOMAIN_PORTS(original_outputs, original_bank_pins, original_write_data, read_data)
@@ -287,8 +289,10 @@ module fill_pair #(
         end
     endgenerate
 
+    // The gates are tied as prove.sh ties them.
     `define FILL_PORTS(READ, OUT, WRITE) \
-        .clock(clock), .reset(reset), .fill_enable(fill_enable), .retire_valid(retire_valid), \
+        .clock(clock), .core_clock(clock), .clock_enable(1'b1), .scan_enable(1'b0), \
+        .reset(reset), .fill_enable(fill_enable), .retire_valid(retire_valid), \
         .retire_record(retire_record), .read_request(OUT[7:0]), .read_row(OUT[39:8]), \
         .read_grant(read_grant), .read_data(READ), .write_request(OUT[40]), .write_bank(OUT[43:41]), \
         .write_row(OUT[51:44]), .write_data(WRITE), .write_grant(write_grant), .sweep_done(sweep_done), \
@@ -436,8 +440,10 @@ module engine_pair #(
         end
     endgenerate
 
+    // The gates are tied as prove.sh ties them.
     `define ENGINE_PORTS(READ, OUT, WRITE) \
-        .clock(clock), .reset(reset), .sweep_done(sweep_done), .trace_valid(trace_valid), \
+        .clock(clock), .core_clock(clock), .clock_enable(1'b1), .scan_enable(1'b0), \
+        .reset(reset), .sweep_done(sweep_done), .trace_valid(trace_valid), \
         .trace_start_low(trace_start_low), .trace_fields(trace_fields), .trace_way_index(trace_way_index), \
         .trace_way_valid(trace_way_valid), .trace_start_tag(trace_start_tag), .trace_path_tag(trace_path_tag), \
         .trace_done(OUT[0]), .read_request(OUT[8:1]), .read_row(OUT[40:9]), .read_grant(read_grant), \
