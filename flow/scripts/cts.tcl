@@ -108,17 +108,40 @@ set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin
 set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]
 set gate_clock [$gate findITerm CLK]
 
+# Halve a set of pins along the wider side of their box until each part holds at most limit
+proc pin_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_pins {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_pins [lrange $sorted $half end] $limit]]
+}
+
 # Sort the group gates by the clock and domain that feed them
 # Every group gate hangs from an ungated clock port, so no register sits
 # behind two gates.
 set ahb_net [[$block findBTerm ahb_clk] getNet]
 set gate_clocks [dict create aon {} trace {} ahb {}]
+set gate_clock_names [dict create]
 foreach group_gate $group_gates {
     set pin [$group_gate findITerm CLK]
     if {[$pin getNet] eq $port_net} {
         dict lappend gate_clocks [expr {[cell_domain $group_gate] eq "trace" ? "trace" : "aon"}] $pin
+        dict set gate_clock_names [$group_gate getName] core_clk
     } elseif {[$pin getNet] eq $ahb_net} {
         dict lappend gate_clocks ahb $pin
+        dict set gate_clock_names [$group_gate getName] ahb_clk
     } else {
         error "clock gate [$group_gate getName] is not clocked from a clock port, but from [[$pin getNet] getName]"
     }
@@ -129,11 +152,24 @@ foreach pin [concat [list $gate_clock] [dict get $gate_clocks aon] [dict get $ga
 }
 buffer_clock_loads $port_net $always_on_loads [list $port_x $port_y] clkbuf_port_core_clk
 buffer_clock_loads $port_net [list $gate_clock] [list $port_x $port_y] clkbuf_port_trace_gate
+# Feed the core clock's gates from the port by one root buffer for each
+# cluster of gates in a domain, so that a gate near the port is not
+# clocked through the tree that reaches the farthest ones
 set gate_roots {}
+set root_gates [dict create]
 foreach domain {aon trace} {
-    if {[llength [dict get $gate_clocks $domain]]} {
-        buffer_clock_loads $port_net [dict get $gate_clocks $domain] [list $port_x $port_y] clkbuf_port_gates_$domain
-        lappend gate_roots clkbuf_port_gates_$domain
+    set pins [lmap pin [dict get $gate_clocks $domain] {concat [list $pin] [pin_centre $pin]}]
+    if {![llength $pins]} {
+        continue
+    }
+    set index 0
+    foreach cluster [split_pins $pins $::env(CTS_CLUSTER_SIZE)] {
+        set name clkbuf_port_gates_${domain}_$index
+        set loads [lmap pin $cluster {lindex $pin 0}]
+        buffer_clock_loads $port_net $loads [list $port_x $port_y] $name
+        lappend gate_roots $name
+        dict set root_gates $name [lmap pin $loads {[$pin getInst] getName}]
+        incr index
     }
 }
 set gate_net [[$gate findITerm GCLK] getNet]
@@ -146,6 +182,55 @@ detailed_placement
 foreach name [concat {clkbuf_port_core_clk clkbuf_port_trace_gate clkbuf_gate_trace_clock} $gate_roots] {
     [$block findInst $name] setPlacementStatus FIRM
 }
+
+# Give each group gate one level of leaf buffers, a cluster of registers each
+# The tree builder would put a root buffer and three or four levels below
+# every gate, which took the gated registers up to 70 ps past the ungated
+# ones. Clusters come from halving the registers along the wider side of
+# their box until each holds at most CTS_CLUSTER_SIZE.
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set gate_leaves [dict create]
+set count 0
+foreach group_gate $group_gates {
+    set net [[$group_gate findITerm GCLK] getNet]
+    set pins [lmap iterm [clock_loads $net] {concat [list $iterm] [pin_centre $iterm]}]
+    set clusters [split_pins $pins $::env(CTS_CLUSTER_SIZE)]
+    foreach cluster $clusters {
+        set xs [lmap pin $cluster {lindex $pin 1}]
+        set ys [lmap pin $cluster {lindex $pin 2}]
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_gate_leaf_$count]
+        set leaf_net [odb::dbNet_create $block clknet_gate_leaf_$count]
+        $leaf_net setSigType CLOCK
+        foreach pin $cluster {
+            [lindex $pin 0] disconnect
+            [lindex $pin 0] connect $leaf_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf_net
+        $buffer setLocation {*}$centre
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    dict set gate_leaves [$group_gate getName] [llength $clusters]
+
+    # Drive the leaf buffers from a strong buffer at the gate
+    # An ICG driving the leaves' wires itself gave up to 185 ps of slew and
+    # 99 ps of delay.
+    set gate_clock_net [odb::dbNet_create $block clknet_gate_root_[dict size $gate_leaves]]
+    $gate_clock_net setSigType CLOCK
+    [$group_gate findITerm GCLK] disconnect
+    [$group_gate findITerm GCLK] connect $gate_clock_net
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_gate_root_[dict size $gate_leaves]]
+    [$root findITerm A] connect $gate_clock_net
+    [$root findITerm Y] connect $net
+    $root setLocation {*}[$group_gate getLocation]
+    $root setPlacementStatus PLACED
+}
+puts "Leaf buffers below the group gates: $count"
+assign_added_cells
+legalize_domains
+detailed_placement
 
 # Take the SRAM clock pins off the tree, to hang them on its leaves afterwards
 # The tree builder puts macros on a tree of their own, clocked well before the registers.
@@ -169,17 +254,12 @@ set clock_buffers [get_lib_cells [lmap kind {BUF CKINV HB INV} {subst {*/${kind}
 unset_dont_use $clock_buffers
 # Name the nets to build, so that no tree goes above the port and gate buffers
 # The gated branch is then not balanced by the tree builder, but by the steps below.
-# Each group gate's own net is named too, since the builder gives a net
-# behind a gate no tree of its own otherwise.
 set tree_nets [list clkbuf_port_core_clk_out clkbuf_gate_trace_clock_out [$ahb_net getName]]
 foreach name $gate_roots {
     lappend tree_nets ${name}_out
 }
-foreach group_gate $group_gates {
-    lappend tree_nets [[[$group_gate findITerm GCLK] getNet] getName]
-}
 clock_tree_synthesis \
-    -clk_nets $tree_nets \
+    -clk_nets [join $tree_nets " "] \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
@@ -373,7 +453,8 @@ proc report_insertion {file stage} {
             set worst [expr {max($worst, $max * 1e12)}]
         }
     }
-    puts $file [format "worst insertion delay at the slow corner: %.1f ps (limit %s ps)" $worst $::env(CTS_MAX_INSERTION_PS)]
+    puts $file [format "worst insertion delay at the slow corner: %.1f ps (limit %s ps on the routed database, stop here %s ps)" \
+        $worst $::env(CTS_MAX_INSERTION_PS) $::env(CTS_INSERTION_STOP_PS)]
     return $worst
 }
 
@@ -405,12 +486,11 @@ if {$delays} {
 
 # Offsets of each group gate's registers from the ungated registers of its clock, in ps
 proc gate_offsets {} {
-    global gate_registers gated_registers block
+    global gate_registers gated_registers block gate_clock_names
     set latencies [sink_latencies]
     set offsets [dict create]
     dict for {gate_name names} $gate_registers {
-        set clock [expr {[[[[$block findInst $gate_name] findITerm CLK] getNet] getName] eq [[[$block findBTerm ahb_clk] getNet] getName]
-            ? "ahb_clk" : "core_clk"}]
+        set clock [dict get $::gate_clock_names $gate_name]
         set times {}
         foreach name $names {
             if {[dict exists $::sink_delays $name]} {
@@ -441,13 +521,7 @@ proc delay_clock_pin {inst term count prefix} {
 # delay buffer. A gate later than the rest cannot be made earlier here.
 set initial_offsets [gate_offsets]
 foreach root $gate_roots {
-    set offsets {}
-    foreach group_gate $group_gates {
-        if {[string match *_[expr {[cell_domain $group_gate] eq "trace" ? "trace" : "aon"}] $root]
-            && [[[$group_gate findITerm CLK] getNet] getName] ne [$ahb_net getName]} {
-            lappend offsets [dict get $initial_offsets [$group_gate getName]]
-        }
-    }
+    set offsets [lmap gate_name [dict get $root_gates $root] {dict get $initial_offsets $gate_name}]
     set latest [tcl::mathfunc::max {*}$offsets]
     set delays [expr {$latest < 0 ? int(-$latest / $step + 0.5) : 0}]
     puts [format "Gates under %s: latest %.1f ps from the ungated registers; %d delay buffers before it" $root $latest $delays]
@@ -492,13 +566,14 @@ proc gate_levels {inst} {
 
 set final_offsets [gate_offsets]
 set file [open $reports/cts_gates.txt w]
-puts $file [format "%-58s %-5s %-8s %9s %8s %8s %6s %8s %8s" gate domain clock registers "x um" "y um" delays "tree ps" "final ps"]
+puts $file [format "%-58s %-5s %-8s %-18s %9s %6s %8s %8s %6s %8s %8s" gate domain clock cell registers leaves "x um" "y um" delays "tree ps" "final ps"]
 foreach group_gate $group_gates {
     set gate_name [$group_gate getName]
     lassign [$group_gate getLocation] x y
-    set clock [expr {[[[$group_gate findITerm CLK] getNet] getName] eq [$ahb_net getName] ? "ahb_clk" : "core_clk"}]
-    puts $file [format "%-58s %-5s %-8s %9d %8.1f %8.1f %6d %8.1f %8.1f" $gate_name [cell_domain $group_gate] $clock \
-        [llength [dict get $gate_registers $gate_name]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    set clock [dict get $gate_clock_names $gate_name]
+    puts $file [format "%-58s %-5s %-8s %-18s %9d %6d %8.1f %8.1f %6d %8.1f %8.1f" $gate_name [cell_domain $group_gate] $clock \
+        [[$group_gate getMaster] getName] [llength [dict get $gate_registers $gate_name]] [dict get $gate_leaves $gate_name] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
         [dict get $gate_delays $gate_name] [dict get $initial_offsets $gate_name] [dict get $final_offsets $gate_name]]
 }
 set level_count [dict create]
@@ -633,9 +708,9 @@ set file [open $reports/cts_insertion.txt w]
 set worst [report_insertion $file "after the tree"]
 close $file
 puts [exec cat $reports/cts_insertion.txt]
-if {$worst > $::env(CTS_MAX_INSERTION_PS)} {
+if {$worst > $::env(CTS_INSERTION_STOP_PS)} {
     write_db $flow_dir/cts_failed.odb
-    error [format "insertion delay %.1f ps is over the %s ps limit" $worst $::env(CTS_MAX_INSERTION_PS)]
+    error [format "insertion delay %.1f ps is over the %s ps stop of the tree stage" $worst $::env(CTS_INSERTION_STOP_PS)]
 }
 
 set file [open $reports/cts_timing.txt w]
@@ -679,9 +754,9 @@ puts [exec cat $reports/cts_timing.txt]
 set file [open $reports/cts_insertion.txt a]
 set worst [report_insertion $file "after repair and legalization"]
 close $file
-if {$worst > $::env(CTS_MAX_INSERTION_PS)} {
+if {$worst > $::env(CTS_INSERTION_STOP_PS)} {
     write_db $flow_dir/cts_failed.odb
-    error [format "insertion delay %.1f ps is over the %s ps limit after repair" $worst $::env(CTS_MAX_INSERTION_PS)]
+    error [format "insertion delay %.1f ps is over the %s ps stop of the tree stage after repair" $worst $::env(CTS_INSERTION_STOP_PS)]
 }
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -digits 1 \
     > $reports/cts_setup_paths.txt
