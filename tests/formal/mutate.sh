@@ -36,6 +36,9 @@ mutate fill_engine.v fill_engine_s22.v \
 mutate fill_engine.v fill_engine_s22_fault.v \
     's/assign row_match\[w\] = way_valid_q\[w\] & row\[0\]/assign row_match[w] = ((w == 1) ? 1'"'"'b0 : way_valid_q[w]) \& row[0]/'
 
+# Survivor 22, queue part: fault: traces queued whatever their history snapshot holds
+mutate trace_builder.v trace_builder_s22_loose.v "s/trace_valid <= emit & snapshot_valid;/trace_valid <= emit;/"
+
 # Survivor 99: start_tag_q loaded in every cycle; fault: never loaded
 mutate fill_engine.v fill_engine_s99.v "$(start_tag_load "1'b1")"
 mutate fill_engine.v fill_engine_s99_fault.v "$(start_tag_load "1'b0")"

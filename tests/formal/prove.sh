@@ -98,8 +98,86 @@ design -stash $2
 YS
 }
 
+# Read one fill engine, flattened, as a stashed module of the given name
+engine_side() {
+    cat <<YS
+read_verilog -icells $cell
+read_verilog $rtl/clock_gate.v $1
+hierarchy -check -top fill_engine
+proc
+flatten
+memory -nomap
+$(ungate)
+memory_map
+setundef -zero -init
+opt_clean
+rename fill_engine $2
+design -stash $2
+YS
+}
+
+# Read the fill unit with the engine cut out, its pins made ports
+queue_side() {
+    cat <<YS
+read_verilog -icells $cell
+read_verilog $rtl/clock_gate.v $rtl/index_hash.v $1 $rtl/fill_queue.v $rtl/fill_unit.v
+read_verilog -lib $rtl/fill_engine.v
+hierarchy -check -top fill_unit
+proc
+flatten
+expose -evert t:fill_engine
+memory -nomap
+$(ungate)
+memory_map
+setundef -zero -init
+opt_clean
+rename fill_unit $2
+design -stash $2
+YS
+}
+
 # Build the model of each proof; expect is proved or failed
 case $name in
+    queue_s22|queue_s22_loose)
+        # Survivor 22, part 1: the queue offers only traces with every way
+        # valid. The loose run queues traces whatever their snapshot holds.
+        case $name in *_loose) expect=failed builder=$mutants/trace_builder_s22_loose.v ;;
+            *) expect=proved builder=$rtl/trace_builder.v ;; esac
+        {
+            queue_side "$builder" queue_front
+            echo "design -copy-from queue_front -as queue_front queue_front"
+            echo "read_verilog -formal -sv $root/tests/formal/way_valid.sv"
+            echo "hierarchy -check -top queue_way_check"
+            echo "proc"
+            echo "flatten"
+            echo "chformal -lower"
+            echo "miter -assert queue_way_check miter"
+            echo "chformal -remove miter"
+            echo "hierarchy -top miter"
+        } > "$work/model.ys"
+        ;;
+    engine_s22|engine_s22_fault)
+        # Survivor 22, part 2: the original and mutant engines agree on
+        # every trace with all ways valid, which part 1 shows are the only
+        # traces the queue offers. Both fill units share everything but the
+        # engine, so by induction over the cycles their queues see the same
+        # pops and offer the engines the same traces, and the units agree.
+        case $name in *_fault) expect=failed ;; *) expect=proved ;; esac
+        {
+            engine_side "$rtl/fill_engine.v" engine_original
+            engine_side "$mutants/fill_engine_${name#engine_}.v" engine_mutant
+            echo "design -copy-from engine_original -as engine_original engine_original"
+            echo "design -copy-from engine_mutant -as engine_mutant engine_mutant"
+            echo "read_verilog -formal -sv $root/tests/formal/way_valid.sv"
+            echo "hierarchy -check -top engine_way_pair"
+            echo "proc"
+            echo "flatten"
+            echo "chformal -lower"
+            echo "miter -assert engine_way_pair miter"
+            echo "chformal -remove miter"
+            echo "hierarchy -top miter"
+        } > "$work/model.ys"
+        ;;
     fill_s22|fill_s22_fault|fill_s99|fill_s99_fault)
         case $name in *_fault) expect=failed ;; *) expect=proved ;; esac
         {
