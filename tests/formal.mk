@@ -7,11 +7,17 @@ FORMAL_SECONDS ?= 1800
 # Mutant 9 is proved in parts: the arbiter, a pair of banks, and the two
 # units that read the banks, the trace select and the fill engine. Mutant 22
 # is proved in two: the queue offers only traces with all ways valid, and on
-# those the two engines agree. The gate model proof shows that a flop behind
-# a clock gate, as the other proofs take it, is the cell's latch and gate.
-FORMAL_PROOFS := gate_model queue_s22 engine_s22 fill_s99 arbiter_s9 bank_pair select_s9 engine_s9
+# those the two engines agree. Mutant 93 is proved in two as well: its extra
+# loop read of bank 2 reaches no output of the domain with the fill unit cut
+# out, nor the fill unit's read data but where the fill unit did not just
+# read bank 2, and the fill engine reads bank 2 at no other time; the sweep
+# requests no bank once done, as the first part takes it. The gate model
+# proof shows that a flop behind a clock gate, as the other proofs take it,
+# is the cell's latch and gate.
+FORMAL_PROOFS := gate_model queue_s22 engine_s22 fill_s99 arbiter_s9 bank_pair select_s9 engine_s9 \
+  sweep_idle lookup_s93 engine_s93
 FORMAL_FAULTS := gate_model_fault queue_s22_loose engine_s22_fault fill_s99_fault arbiter_s9_fault \
-  bank_pair_loose select_s9_loose engine_s9_loose
+  bank_pair_loose select_s9_loose engine_s9_loose lookup_s93_fault engine_s93_loose
 
 # The proof of mutant 9 over the whole trace domain, banks and sweep cut
 # out, with its two faults. Its pdr run ends undecided at 1800 s, so it is

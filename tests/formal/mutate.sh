@@ -30,6 +30,12 @@ start_tag_load() {
 mutate bank_arbiter.v bank_arbiter_s9.v "s/sweeping ? 128'b0 : write_data/sweeping ? (128'b1 << 41) : write_data/"
 mutate bank_arbiter.v bank_arbiter_s9_fault.v "s/sweeping ? 128'b0 : write_data/sweeping ? 128'b1 : write_data/"
 
+# Survivor 93: bank 2 takes every loop lookup of way 1; fault: none of them
+mutate bank_arbiter.v bank_arbiter_s93.v \
+    "s/(loop_index\[0\] == PARITY)/((BANK == 3'd2) | (loop_index[0] == PARITY))/"
+mutate bank_arbiter.v bank_arbiter_s93_fault.v \
+    "s/(loop_index\[0\] == PARITY)/((BANK != 3'd2) \\& (loop_index[0] == PARITY))/"
+
 # Survivor 22: way_valid_q[1] stuck at 1 in row_match; fault: stuck at 0
 mutate fill_engine.v fill_engine_s22.v \
     's/assign row_match\[w\] = way_valid_q\[w\] & row\[0\]/assign row_match[w] = ((w == 1) ? 1'"'"'b1 : way_valid_q[w]) \& row[0]/'

@@ -136,8 +136,80 @@ design -stash $2
 YS
 }
 
+# Read one side of the lookup pair with the banks, the sweep and the fill
+# unit cut out, their pins made ports
+lookup_side() {
+    cat <<YS
+read_verilog -icells $cell
+read_verilog $rtl/clock_gate.v $rtl/trace_select.v $rtl/trace_domain.v $rtl/trace_bank.v $1
+read_verilog -lib $root/tb/macros/fakeram_256x128.v $rtl/trace_sweep.v $rtl/fill_unit.v
+hierarchy -check -top trace_domain
+proc
+flatten
+delete t:fakeram_256x128
+expose -evert t:trace_sweep
+expose -evert t:fill_unit
+expose w:bank_enable w:bank_write w:bank_row w:bank_write_data
+expose -input w:bank_read_data
+memory -nomap
+$(ungate)
+memory_map
+setundef -zero -init
+opt_clean
+rename trace_domain $2
+design -stash $2
+YS
+}
+
 # Build the model of each proof; expect is proved or failed
 case $name in
+    lookup_s93|lookup_s93_fault)
+        # Survivor 93: the extra loop read of bank 2 reaches no output of the
+        # domain but the fill unit's read data, and that only where the fill
+        # unit did not just read bank 2. The fault drops the loop read of
+        # bank 2 where its parity selects it, which the trace select sees.
+        case $name in *_fault) expect=failed ;; *) expect=proved ;; esac
+        {
+            lookup_side "$rtl/bank_arbiter.v" domain_original
+            lookup_side "$mutants/bank_arbiter_${name#lookup_}.v" domain_mutant
+            echo "design -copy-from domain_original -as domain_original domain_original"
+            echo "design -copy-from domain_mutant -as domain_mutant domain_mutant"
+            echo "read_verilog -formal -sv $root/tests/formal/bank_read.sv"
+            echo "hierarchy -check -top lookup_pair"
+            echo "proc"
+            echo "flatten"
+            # The wrapper's read registers start at zero on both sides, as
+            # every other flop does
+            echo "setundef -zero -init"
+            echo "chformal -lower"
+            echo "miter -assert lookup_pair miter"
+            echo "chformal -remove miter"
+            echo "hierarchy -top miter"
+        } > "$work/model.ys"
+        ;;
+    engine_s93|engine_s93_loose|sweep_idle)
+        case $name in *_loose) expect=failed loose=1 ;; *) expect=proved loose=0 ;; esac
+        case $name in
+            sweep_*) top=sweep_idle_check files="$rtl/clock_gate.v $rtl/trace_sweep.v" param= ;;
+            *) top=engine_bank_pair files="$rtl/clock_gate.v $rtl/fill_engine.v" param="-chparam LOOSE $loose" ;;
+        esac
+        {
+            echo "read_verilog -icells $cell"
+            echo "read_verilog -formal -sv $root/tests/formal/bank_read.sv"
+            echo "read_verilog $files"
+            echo "hierarchy -check -top $top $param"
+            echo "proc"
+            echo "flatten"
+            echo "memory -nomap"
+            ungate
+            echo "memory_map"
+            echo "setundef -zero -init"
+            echo "chformal -lower"
+            echo "miter -assert $top miter"
+            echo "chformal -remove miter"
+            echo "hierarchy -top miter"
+        } > "$work/model.ys"
+        ;;
     queue_s22|queue_s22_loose)
         # Survivor 22, part 1: the queue offers only traces with every way
         # valid. The loose run queues traces whatever their snapshot holds.
