@@ -30,9 +30,29 @@ if {[info exists ::env(FLOORPLAN_FAULT)] && $::env(FLOORPLAN_FAULT) ne ""} {
     source $::env(FLOORPLAN_FAULT)
 }
 
+# Read the misses that stand open in the pending list
+# A row check-floorplan:NAME keeps a failing verdict NAME open, printed with
+# its reason; a row under which nothing fails is itself a failure.
+set pending [dict create]
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^check-floorplan:(\S+)\s+(.+)$} $line -> name reason]} {
+            dict set pending $name $reason
+        }
+    }
+    close $file
+}
+set opened {}
+
 set failures 0
 proc verdict {name ok detail} {
-    global failures
+    global failures pending opened
+    if {!$ok && [dict exists $pending $name]} {
+        puts [format "%-4s %-22s %s (pending: %s)" OPEN $name $detail [dict get $pending $name]]
+        lappend opened $name
+        return
+    }
     puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
     if {!$ok} {
         incr failures
@@ -357,5 +377,14 @@ set slvt_share [expr {double([dict get $flavours SL]) / max($cells, 1)}]
 verdict threshold_voltage [expr {$slvt_share <= 0.32}] [format "RVT %d, LVT %d, SLVT %d (%.1f%%) of %d logic cells" \
     [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] [expr {100 * $slvt_share}] $cells]
 
+foreach name [dict keys $pending] {
+    if {$name ni $opened} {
+        puts [format "%-4s %-22s %s" FAIL $name "listed in signoff/pending, but nothing under it fails"]
+        incr failures
+    }
+}
+if {[llength $opened]} {
+    puts "check_floorplan: open by the pending list: [join $opened {, }]"
+}
 puts [expr {$failures ? "check_floorplan: $failures checks failed" : "check_floorplan: all checks passed"}]
 exit [expr {$failures > 0}]
