@@ -122,8 +122,10 @@ it passed in 16 min 52 s (run 14 record).
 | `make place` | placed database with timing repair, reports and picture |
 | `make scan`, `make cts`, `make route` | stitched, clock tree and routed databases |
 | `make route-repair` | routed database from a `route_failed.odb` that an earlier routing stage left: the cells at its markers moved apart and their nets routed again |
-| `make eco` | routed database with the cells of failing setup paths swapped to a faster threshold voltage, SLVT included, in three rounds |
+| `make eco` | routed database with the cells of failing setup paths swapped to a faster threshold voltage, SLVT included, in up to three rounds (a round after one that swapped no cell is skipped) |
 | `make finish`, `make views` | filled database, GDS and picture; in `build/views` the GDS, LEF, netlist, UPF, SPEF per corner, one resolved SDC per mode and a Liberty timing model per mode and corner |
+| `make gating` | clock-gating setup and hold at every gate's enable, each mode at both corners, one session a mode and corner (`gating_slow.txt`, `gating_fast.txt`) |
+| `make power-groups` | power of a final database by part (clock tree, registers, other logic, SRAMs) and by register group, from a sign-off run's activity, and the gated share of flops |
 | `make bench` | the testbench runs under `signoff` |
 | `make signoff` | every stage to the views, then the whole `signoff` run beside the project's own checks and the mutant proofs |
 
@@ -138,7 +140,9 @@ layers), `check-outline`, `check-slvt`, `check-insertion` (every sink of
 `check-control-x` (four-state RTL, no unknown control output after
 reset), `check-power-cycle` (the bench's power cycle on the final netlist
 in Icarus, with the trace domain unknown while off) and `check-scan-shift`
-(every chain, trace domain on and off), and `check-model` (the `func_on`
+(every chain, trace domain on and off), `check-gates` (every register
+clock pin reaches its port through at most one clock gate, and every gate's
+SE comes from `scan_enable`), and `check-model` (the `func_on`
 timing model against the routed block, port by port at both corners; its
 fault times the fast model at the slow corner). `make formal-mutants` proves
 each mutant that the bench cannot kill equal to the original RTL, with ABC's
