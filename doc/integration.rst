@@ -249,7 +249,14 @@ Clocks
 
 ``core_clk`` runs at 900 MHz (1.111 ns) and clocks everything but the AHB
 bridge. One tree from the north pin serves both domains, with the trace
-subtree behind one clock gate on the domain boundary. ``ahb_clk`` runs at
+subtree behind one clock gate on the domain boundary. Beside it, 45 register
+groups have clock gates of their own (Next-fetch predictor specification,
+section Clock gating), 29 on ``core_clk`` in the always-on domain, 14 on the
+ungated ``core_clk`` inside the trace domain and 2 on ``ahb_clk``. No register sits behind more than one
+gate. Each group gate stands at the centre of its registers, drives a buffer
+at its pin and one level of leaf buffers, and is fed from the north pin by a
+root buffer for each cluster of gates, with delay buffers that bring its
+registers level with the ungated ones. ``ahb_clk`` runs at
 450 MHz (2.222 ns), is asynchronous to ``core_clk`` and clocks only the AHB
 bridge. Every path between the two clocks is bounded to one core period.
 
@@ -350,7 +357,9 @@ Raise ``test_mode`` and ``scan_enable`` to shift. Every scan port then has half
 of the 10 ns tester period each way. In the functional modes hold both low,
 and the scan ports have half the core clock period. The scan outputs are zero
 while ``test_mode`` is low. Every clock gate takes ``scan_enable`` on its test
-enable and is open during shift.
+enable and is open during shift. In capture the gates work as in function,
+so a gated group captures only in a cycle whose enable is set. Give the test
+pattern generator the ICG cells as clock gates with ``scan_enable`` on SE.
 
 In ``test_mode`` the clamp control is the ``power_isolate`` pin through a plain
 mux, because the clamp register and the domain's ready bit are scan flops whose
@@ -388,9 +397,6 @@ hold slack, FF              +8.2 ps    run 14  every mode
 
 The items below are known and open.
 
-* Register-level clock gating covers only the trace domain's gate. The FTQ and
-  the other register groups that load on an enable are not gated, and the
-  peak-workload power of 80.3 mW in run 14 includes their clocks.
 * Hold margin at the fast corner is thin (+8.2 ps in run 14), and flat timing
   at a top level is often a few ps worse. The fast view session of run 14,
   which leaves the input driving cells out, reads -5.1 ps at the scan input of

@@ -530,7 +530,7 @@ Gate                                              Flops  Enable                 
 ``td.sweep.u_bank_done_clock_gate``               8      sweep running                                        yes
 ================================================  =====  ===================================================  ========
 
-The flop counts are those of the RTL, 4,284 flops in 47 gates, beside the
+The flop counts are those of the RTL, 4,284 flops in 45 gates, beside the
 trace domain's own gate. The AHB request registers have no reset, and a
 request that an AHB reset cuts off can still be served on the core side
 afterwards, so their gates stay closed in reset and keep the request.

@@ -16,7 +16,8 @@ fallback_table         always-on    two ``fallback_bank`` (256x64), lookup, trai
 fallback_bank          always-on    wrapper of ``fakeram_256x64``
 fetch_target_queue     always-on    the FTQ, parameter ``FTQ_DEPTH``
 power_control          always-on    isolation register, power-good synchronizer, trace
-                                    reset, trace clock gate, ``domain_ready``
+                                    reset, trace clock gate and its enable
+                                    (``trace_clock_enable``), ``domain_ready``
 isolation_clamp        always-on    one ``AND2x2_ASAP7_75t_R`` per ``trace_domain`` output
 ahb_bridge             ahb_clk      AHB-Lite slave, request/acknowledge to the registers
 register_file          always-on    registers and counters
@@ -36,6 +37,11 @@ Conventions
 
 * One clock input ``clock``; synchronous reset input ``reset``, active high,
   already synchronized. No asynchronous resets.
+* A unit with clock-gated register groups also takes ``scan_enable``, the
+  test enable of its gates. Inside the trace domain such a unit takes
+  ``core_clock`` (the ungated core clock, which its gates use) and
+  ``clock_enable`` (the domain enable that opens the domain's gate, ANDed
+  into each group gate's enable) beside ``clock``.
 * Multi-way buses are flat vectors, way or bank 0 in the low bits (for
   example ``way_index[9*w+8:9*w]``).
 * SRAM macros appear only inside ``trace_bank`` and ``fallback_bank``, whose
@@ -69,6 +75,9 @@ that ends the cycle in which they are valid (the edge that starts Access).
 Port                    Width  Dir  Meaning
 ======================  =====  ===  ===========================================================
 clock                   1      in   gated core clock
+core_clock              1      in   ungated core clock, for the register group gates
+clock_enable            1      in   domain enable, the synchronized ``power_good``
+scan_enable             1      in   test enable of the group gates
 reset                   1      in   trace-domain reset
 fill_enable             1      in   CONTROL fill enable
 loop_valid              1      in   loop lookup at the next edge
