@@ -188,7 +188,8 @@ foreach name [concat {clkbuf_port_core_clk clkbuf_port_trace_gate clkbuf_gate_tr
 # every gate, which took the gated registers up to 70 ps past the ungated
 # ones. Clusters come from halving the registers along the wider side of
 # their box until each holds at most CTS_CLUSTER_SIZE.
-set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+# BUFx4 leaves gave up to 75 ps of clock slew at TT over spread engine rows
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
 set gate_leaves [dict create]
 set count 0
 foreach group_gate $group_gates {
@@ -594,6 +595,62 @@ close $file
 puts [exec cat $reports/cts_gates.txt]
 if {[tcl::mathfunc::max {*}[dict keys $level_count]] > 1} {
     error "a register sits behind more than one clock gate"
+}
+
+# Strengthen the branch buffer above each late leaf of the builder's trees
+# With most registers behind group gates, the ungated ones are sparse, and a
+# leaf far from its branch point clocked a retire port register of the trace
+# domain 58.8 ps after the mean arrival, past the 55.55 ps port skew limit.
+# Its branch buffer drove 16 leaves over 70 fF with 73 ps of slew. Moving
+# the leaf a level up instead loaded that level and made the SRAM leaves
+# 20 ps later. A leaf whose registers arrive more than CTS_LATE_LIMIT_PS
+# after the mean at the slow corner gets its branch buffer swapped to the
+# strongest clock buffer.
+proc register_mean {} {
+    set times [dict values $::sink_delays]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+sink_latencies
+set mean [register_mean]
+set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_$::env(CLOCK_TAG)]
+set strengthened {}
+foreach root {clkbuf_port_core_clk_out clkbuf_gate_trace_clock_out} {
+    foreach net [leaf_nets [$block findNet $root]] {
+        set latest ""
+        foreach iterm [$net getITerms] {
+            set name [string map {\\ ""} [[$iterm getInst] getName]]
+            if {![$iterm isOutputSignal] && [dict exists $::sink_delays $name]} {
+                set time [dict get $::sink_delays $name]
+                if {$latest eq "" || $time > $latest} {
+                    set latest $time
+                }
+            }
+        }
+        if {$latest eq "" || $latest - $mean <= $::env(CTS_LATE_LIMIT_PS)} {
+            continue
+        }
+        set leaf [[driver_of $net] getInst]
+        set parent_driver [driver_of [[$leaf findITerm A] getNet]]
+        if {$parent_driver eq ""} {
+            continue
+        }
+        set branch [$parent_driver getInst]
+        if {[string match clkbuf_port_* [$branch getName]] || [$branch getName] eq "clkbuf_gate_trace_clock"
+            || [$branch getName] in $strengthened} {
+            continue
+        }
+        $branch setPlacementStatus PLACED
+        $branch swapMaster $strong
+        lappend strengthened [$branch getName]
+        puts [format "Leaf %s: registers up to %.1f ps after the mean %.1f ps; branch %s now %s" \
+            [$leaf getName] [expr {$latest - $mean}] $mean [$branch getName] [$strong getName]]
+    }
+}
+puts "Branch buffers strengthened above late leaves: [llength $strengthened]"
+if {[llength $strengthened]} {
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # Clock the FTQ head data registers later, by buffers on their leaf nets
