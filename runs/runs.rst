@@ -154,3 +154,21 @@ the figure.
      - 0
      - 0 router markers, no judged DRC marker
      - not recorded
+   * - 16 power baseline of release 1.0
+     - 8a46ae1 (run 14's databases)
+     - power by part and register group on run 14's final database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 80.338 mW at peak, 77.815 mW isolated
+   * - 17 first run of the gated design
+     - 94f5d0e
+     - sign-off, SIGNOFF FAIL (IR drop on VSS, port skew, clock slew)
+     - +12.6 (SS)
+     - 0.0
+     - +6.9 (FF)
+     - 0
+     - 0 router markers, no judged DRC marker
+     - 31,724 cells at synthesis, 73.79 mW at peak
