@@ -101,10 +101,13 @@ of 5,908 flops behind a gate (85.6%).
 Not run or not finished
 -----------------------
 
-* ``make -j2 formal-mutants`` ran on this commit's proof set, whose whole
-  fill-unit proof of survivor 22 had been left undecided at 1800 s. The two-part
-  proofs of survivors 22 and 93 came after this commit (70fa3ee). On commit
-  c20dbb8 ``make -j2 formal-mutants`` passed in 6 min 15 s, with every proof
-  held and every fault caught.
+* ``make -j2 formal-mutants`` failed on this commit's proof set. The whole
+  fill-unit proof of survivor 22 and its fault ended undecided at 1800 s
+  (frames 19 and 37), while the other proofs held and their faults were
+  caught. The two-part proofs of survivors 22 and 93 came after this commit
+  (70fa3ee). On commit c20dbb8 ``make -j2 formal-mutants`` passed in 6 min
+  15 s, with every proof held and every fault caught.
+* The sign-off script ended with "18 passed, 5 failed": the command,
+  ``check-bumps``, ``check-floorplan``, ``check-model`` and the proofs.
 * The record check could not compare, because the run wrote
   ``runs/signoff.csv`` (RECORD=1).
