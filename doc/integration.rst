@@ -108,16 +108,16 @@ Outline and pins
 
 The outline is fixed. The core is centred in the die with a 2.16 um margin on
 every side. Positions below are in um from the die's lower-left corner, as
-placed in run 14.
+placed in run 18.
 
 =============================  ==============================================
 Item                           Size or position (um)
 =============================  ==============================================
 die                            263.088 x 133.92
 core                           258.768 x 129.6, from (2.16, 2.16)
-PD_TRACE (fence region)        (63.072, 2.16) to (260.928, 113.94)
+PD_TRACE (fence region)        (63.072, 2.16) to (260.928, 109.08)
 west always-on strip           x 2.16 to 63.072, full core height
-north always-on band           y 113.94 to 131.76, east of the west strip
+north always-on band           y 109.08 to 131.76, east of the west strip
 trace banks (8)                16.72 x 84 each, y 2.184 to 86.184, x 65.124
                                to 258.964
 fallback banks (2)             16.72 x 42 each, (2.16, 89.76) to
@@ -195,16 +195,18 @@ and chip grid get what the block leaves of the 3%.
 ==========  ============  ======  ==============  ========================
 Rail        Drop at peak  mV      At 1.25 x peak  Left for package and chip
 ==========  ============  ======  ==============  ========================
-VSS         1.94%         13.6    2.43%           0.57% (4.0 mV)
-VDD         1.01%         7.0     1.26%           1.74% (12.2 mV)
-VDD_TRACE   0.89%         6.3     1.12%           1.88% (13.2 mV)
+VSS         2.16%         15.1    2.70%           0.30% (2.1 mV)
+VDD         1.03%         7.2     1.28%           1.72% (12.0 mV)
+VDD_TRACE   1.01%         7.1     1.27%           1.73% (12.1 mV)
 ==========  ============  ======  ==============  ========================
 
-The drops are from run 14, on the peak workload (``test=workload``, 80.3 mW
-at the typical corner in func_on). The worst VSS point is an SRAM clock buffer
-between the fallback banks at (28.40, 131.76), the worst VDD point is fallback
-bank 0 at (10.52, 110.93), and the worst VDD_TRACE point is an SRAM clock
-buffer at the south edge at (239.76, 2.97). VSS leaves the least to the chip.
+The drops are from run 18, on the peak workload (``test=workload``, 74.1 mW
+at the typical corner in func_on). The worst VSS and VDD points are an SRAM
+clock buffer between the fallback banks at (28.40, 131.76) and (28.40,
+131.49), and the worst VDD_TRACE point is a clock buffer of the trace-domain
+group gates' tree at (183.33, 85.05). The trace region is smaller than in
+release 1.0, because it is sized from the trace domain's cell area, and VSS
+lost six strap points at y = 106 um with it. VSS leaves the least to the chip.
 Since the SRAMs have no power model, all three drops are estimates.
 
 Efficiency state
@@ -264,115 +266,41 @@ Balance the fetch unit's and the decode unit's port registers against the mean
 clock arrival at the block's registers, because every port budget counts from
 it. Any difference between that arrival and the arrival at your registers comes
 out of the port budgets. The FTQ head registers, which capture ``fetch_ready``
-and drive the fetch port, are clocked late on purpose, at most 46.3 ps after
-the mean at the slow corner in run 14.
+and drive the fetch port, are clocked late on purpose, at most 45 ps after the
+mean at the tree stage.
 
 =============================================  ==========  ===========
 Figure (``core_clk`` unless named)             Slow        Fast
 =============================================  ==========  ===========
-worst sink insertion delay, SRAM clock pins    305.4 ps    224.8 ps,
+worst sink insertion delay, SRAM clock pins    331.6 ps    237.4 ps,
 included, mean of early and late                           tree stage
-late arrival at that sink                      327.2 ps    \-
-earliest sink                                  237.0 ps    \-
-mean over all 5,831 sinks                      254.8 ps    \-
-always-on registers, min, mean and max         240.5,      \-
-                                               256.5 and
-                                               301.0 ps
-trace registers, min, mean and max             237.0,      \-
-                                               252.2 and
-                                               294.3 ps
-SRAM clock pins, min, mean and max             269.9,      \-
-                                               288.9 and
-                                               305.4 ps
-mean arrival at the registers, the reference   254.7 ps    166.4 ps
-of the port budgets
-largest port register offset from that mean    46.3 ps     28.4 ps
-(at most 55.55 ps)
-``ahb_clk`` mean arrival at its registers      62.5 ps     38.6 ps
+late arrival at that sink                      358.3 ps    \-
+earliest sink                                  237.5 ps    \-
+mean over all 5,831 sinks                      268.0 ps    \-
+always-on registers, min, mean and max         237.5,      \-
+                                               265.9 and
+                                               307.7 ps
+trace registers, min, mean and max             249.6,      \-
+                                               270.8 and
+                                               331.6 ps
+SRAM clock pins, min, mean and max             271.3,      \-
+                                               310.9 and
+                                               325.2 ps
+mean arrival at the port registers, the        267.9 ps    166.7 ps
+reference of the port budgets
+largest port register offset from that mean    55.5 ps     55.7 ps
+(at most 55.55 ps)                                         (a miss)
+``ahb_clk`` mean arrival at port registers     126.3 ps    77.2 ps
 =============================================  ==========  ===========
 
-Every figure is from run 14. The sink figures come from the insertion-delay
+Every figure is from run 18. The sink figures come from the insertion-delay
 check on the extracted wires, which runs at the slow corner, where the limit
-is 350 ps. The fast corner's worst sink is the clock-tree stage's figure on
-estimated wires. The mean arrivals and the port register offsets are as
-sign-off measures them.
-
-Resets
-------
-
-``core_reset_n`` and ``ahb_reset_n`` are asynchronous and active low, and each
-passes a two-flop synchronizer in its own clock domain. If a reset input rises
-before rising edge 1 of its clock, the logic behind it is still reset at edges
-1 and 2, and edge 3 is the first at which its ports take a transfer
-(Next-fetch predictor specification, section Clocks, resets and modes).
-
-===============  =========================================  ==============================================
-Reset alone      Effect                                     First transfer after the reset
-===============  =========================================  ==============================================
-core_reset_n     resets the loop, the FTQ, both tables'     redirect and retire ports take transfers from
-                 logic, the registers and the trace         edge 3; ``fetch_valid`` stays low until four
-                 domain; the AHB bridge keeps running and   cycles after the first redirect; AHB accesses
-                 answers ERROR while the core is in reset   are served once the core is out of reset
-ahb_reset_n      resets only the AHB bridge; prediction     an address phase at edge 3 of ``ahb_clk`` or
-                 continues                                  later is served; one at edge 1 or 2 gets the
-                                                            two-cycle ERROR response
-===============  =========================================  ==============================================
-
-After a core reset there is no default start address. The loop stays idle
-until the first redirect, sweeps both tables before they predict, and runs on
-sequential predictions meanwhile (Next-fetch predictor interface, sections
-Redirect, Fetch and Retire). Hold ``core_reset_n`` low for at least four core
-cycles, so that the bridge sees it.
-
-After an AHB reset the bridge raises no request to the core clock domain for
-four cycles, and the first access has two more wait states than later ones. A
-transfer that an AHB reset cuts off while the master still waits for it gets
-ERROR (Next-fetch predictor interface, section AHB-Lite). Either side can be
-reset in the middle of an access without a stale acknowledge ending the next
-one.
-
-Scan
-----
-
-Every flop is a scan flop, stitched after placement by location. No chain
-leaves its power domain.
-
-==========  ======================================  ======  ===================  ==================
-Domain      Ports                                   Chains  Flops per chain      Clock
-==========  ======================================  ======  ===================  ==================
-always-on   ``scan_aon_in[7:0]``,                   8       432 or 433 (run 14)  ``core_clk``, one
-            ``scan_aon_out[7:0]``                                                chain also
-                                                                                 ``ahb_clk``
-trace       ``scan_trace_in[3:0]``,                 4       612 (run 14)         gated ``core_clk``
-            ``scan_trace_out[3:0]``
-==========  ======================================  ======  ===================  ==================
-
-Run 14 stitched all 5,908 flops. Where an always-on chain passes from
-``core_clk`` to ``ahb_clk`` (chain 2 in run 14) a lockup latch
-(``DLLx1_ASAP7_75t_R``) is inserted. It is transparent while the launching
-clock is low, and the capturing flop sees the data half a cycle late. Shift
-timing takes both clocks in phase at 100 MHz.
-
-Raise ``test_mode`` and ``scan_enable`` to shift. Every scan port then has half
-of the 10 ns tester period each way. In the functional modes hold both low,
-and the scan ports have half the core clock period. The scan outputs are zero
-while ``test_mode`` is low. Every clock gate takes ``scan_enable`` on its test
-enable and is open during shift. In capture the gates work as in function,
-so a gated group captures only in a cycle whose enable is set. Give the test
-pattern generator the ICG cells as clock gates with ``scan_enable`` on SE.
-
-In ``test_mode`` the clamp control is the ``power_isolate`` pin through a plain
-mux, because the clamp register and the domain's ready bit are scan flops whose
-contents change during shift. Set ``power_isolate`` before the chains shift and
-hold it for the whole shift. It reaches ``scan_trace_out`` through the scan
-clamps, which is why its input budget in shift is 2 ns, a fifth of the tester
-period. With ``power_isolate`` high the trace chains' outputs read zero.
-
-Each domain's chains are equal to within one flop, so the always-on chains can
-be shifted with the switched domain off. Raise ``test_mode`` and
-``power_isolate`` first, then remove ``VDD_TRACE``. The always-on chains shift
-as usual and the trace outputs stay at zero. In run 14 the scan-shift check
-passed on all 12 chains with the trace domain on, off and on again.
+is 350 ps, and which counts registers by power domain, gated or not. The fast
+corner's worst sink is the clock-tree stage's figure on estimated wires. The
+mean arrivals and the port register offsets are as sign-off measures them.
+The largest offset is at the retire port register
+``u_trace_domain/fill.builder.next_address1_q[37]``, 0.15 ps over the limit
+at the fast corner.
 
 Estimates and open items
 ------------------------
@@ -386,23 +314,26 @@ estimate.
 ==========================  =========  ======  ======================================
 Figure                      Value      Run     Note
 ==========================  =========  ======  ======================================
-power, peak workload        80.3 mW    run 14  typical corner, func_on
-of which SRAMs              62.6 mW    run 14  estimate
-of which clock tree         4.4 mW     run 14
-of which registers          7.1 mW     run 14
-of which other logic        6.2 mW     run 14
-setup slack, SS             +13.6 ps   run 14  func_on and func_iso; shift met
-hold slack, FF              +8.2 ps    run 14  every mode
+power, peak workload        74.1 mW    run 18  typical corner, func_on
+of which SRAMs              62.6 mW    run 18  estimate
+of which clock tree         2.4 mW     run 18
+of which registers          3.2 mW     run 18
+of which other logic        5.8 mW     run 18
+power, trace isolated       71.3 mW    run 18  bench run ``test=isolation``
+setup slack, SS             +12.7 ps   run 18  func_on and func_iso; shift met
+hold slack, FF              +7.0 ps    run 18  every mode
 ==========================  =========  ======  ======================================
 
 The items below are known and open.
 
-* Hold margin at the fast corner is thin (+8.2 ps in run 14), and flat timing
-  at a top level is often a few ps worse. The fast view session of run 14,
-  which leaves the input driving cells out, reads -5.1 ps at the scan input of
-  the first flop behind ``scan_trace_in[0]``. Sign-off assumed
-  ``BUFx2_ASAP7_75t_R`` on every input. Time that path at the top with your
-  real scan-in driver.
+* Hold margin at the fast corner is thin (+7.0 ps in run 18), and flat timing
+  at a top level is often a few ps worse. Hold is repaired with every data
+  input undriven, and the fast view session of run 18, which leaves the input
+  driving cells out, reads +9.5 ps, and +16.8 ps at the worst input
+  (``scan_trace_in[3]``).
+* The misses of run 18 listed in the README: port skew at the fast corner,
+  clock slew at the typical corner on 7 pins, one data pin over its
+  capacitance limit, and the model's fetch outputs up to 5.2 ps optimistic.
 * Timing, power and static drop of every path and rail that touches the SRAMs
   are estimates, for the reasons above.
 * The GDS holds the SRAMs as empty cells. Their layout must be merged at the

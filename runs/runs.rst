@@ -172,3 +172,12 @@ the figure.
      - 0
      - 0 router markers, no judged DRC marker
      - 31,724 cells at synthesis, 73.79 mW at peak
+   * - 18 release run 1.1
+     - c2f5428
+     - sign-off, SIGNOFF FAIL on three small misses; SIGNOFF OPEN with them pending
+     - +12.7 (SS)
+     - 0.0
+     - +7.0 (FF)
+     - 0
+     - 0 router markers, no judged DRC marker
+     - 31,724 cells at synthesis, 74.06 mW at peak

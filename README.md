@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Routed and filled database of run 14, release 1.0, supply meshes hidden](runs/final.png)
+![Routed and filled database of run 18, release 1.1, supply meshes hidden](runs/final.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -29,35 +29,49 @@ that calls for it in its commit message.
 
 ## Release status
 
-Release 1.0 is commit `e4bf3a8`, signed off by run 14
-(`runs/14_release_run.rst`): one `RECORD=1 THREADS=12 make signoff` in a
-fresh clone of that commit with an empty build folder. Every stage ran
-from the RTL to the GDS and the hand-off views, the router left no marker,
-and the whole `signoff` run ended in **SIGNOFF PASS** (28 checks pass, six
-have nothing to judge). Every own check passed and caught its planted
-fault, and every mutant proof held. No row is pending (`signoff/pending`
-is removed). A second clean run of the release on another machine (run 15,
-commit `8a46ae1`, whose flow inputs equal those of `e4bf3a8`) also gave
-**SIGNOFF PASS**. The detailed router's result, and with it the final setup
-slack, is not repeated exactly between machines at a fixed thread count
-(+11.5 ps at SS in run 15 against +13.6 ps in run 14, about 2 ps here), so
-a release's figures are those of its own run. Every figure below comes from
-run 14.
+Release 1.1 is commit `c2f5428`, from run 18 (`runs/18_release_1_1.rst`):
+one `RECORD=1 THREADS=10 make signoff` in a fresh clone of that commit with
+an empty build folder. It ended in **SIGNOFF FAIL** on three small misses, now each in `signoff/pending` with its figure: port skew at FF 55.70 ps against 55.55 ps, clock slew at TT 66.9 ps against 60 ps on 7 pins, and one data pin 0.4% over its capacitance limit. The same command, run again on that build from a checkout holding the pending list and run 18's `runs/signoff.csv`, gave **SIGNOFF OPEN** (27 passed; open: clocks, electrical), the record check included (22 of 22). Every own check but `check-model` passed and caught its planted fault, and every mutant proof held. Every figure below comes from run 18 unless it names another run.
 
-Closed since the last attempt (run 13): the port skew of the late-clocked
-FTQ head registers (46.3 ps against 55.55 ps, from 55.57 ps), the timing
-models' output arcs (within 2.4 ps of the block, from 34 ps pessimistic at
-SS), and the router's last marker (none left at its 13th iteration, so the
-repair rounds that run 13's record added did not run).
+Release 1.1 adds register-level clock gating. 45 register groups, 4,284
+flops of the RTL, have clock gates of their own beside the trace domain's
+gate (`doc/specification.rst`, section Clock gating), and 5,056 (85.6%) of the
+5,908 flops now sit behind a gate (41.4% in release 1.0). Power at the peak
+workload is 74.06 mW against 80.3 mW in release 1.0 (goal at most
+77.5 mW), and 71.27 mW with the trace domain isolated (77.8 mW). Run 16
+(`runs/16_power_baseline.rst`) gives the power of release 1.0 by part and by
+register group, and run 18's record sets release 1.1 beside it.
+
+Release 1.0 is commit `e4bf3a8`, signed off by run 14
+(`runs/14_release_run.rst`, SIGNOFF PASS). To rebuild it, check out
+`e4bf3a8` and run `make signoff`. A second clean run of it on another
+machine (run 15, commit `8a46ae1`) also gave SIGNOFF PASS. The detailed
+router's result, and with it the final setup slack, is not repeated exactly
+between machines at a fixed thread count (+11.5 ps at SS in run 15 against
++13.6 ps in run 14), so a release's figures are those of its own run.
+
+Closed in release 1.1: register-level clock gating and its power (the open
+item of release 1.0), hold at every input with no driving cell at the fast
+corner (the views' fast session read -5.1 ps in run 14, +9.5 ps in
+run 18), and the threshold-voltage swap stage's third round when the second
+swapped nothing. Run 17, the first run of the gated design, failed sign-off
+on three causes that run 18 has fixed (`runs/17_first_gated_run.rst`).
 
 ### Open items
 
-- Register-level clock gating is only the trace domain's gate. The FTQ and
-  the other register groups that load on an enable are not gated, and the
-  power at the peak workload (80.3 mW) includes their clocks.
+- The misses of run 18 in `signoff/pending`: port skew at FF (55.70 ps at
+  `u_trace_domain/fill.builder.next_address1_q[37]`) and clock slew at TT
+  (66.9 ps), both at late leaves of the trace domain's own tree, whose
+  ungated registers are sparse now; one data pin 0.4% over its capacitance
+  limit; the timing model's fetch outputs up to 5.2 ps optimistic; the
+  floorplan check's utilization of 51.5% against 54%, as the outline stays
+  fixed while gating took the enable muxes off.
+- Survivor 107 of the sign-off mutant sample (the AHB bridge's settle
+  counter) is a real difference that the locked testbench does not see.
 - The proof of the sweep mutant over the whole trace domain is undecided
-  after 9,000 s (run 12); its four-part proof holds, and the composition of
-  the parts is argued, not proved.
+  after 9,000 s (run 12), and the whole fill-unit proof of survivor 22 after
+  1,800 s on the gated RTL. Both survivors are proved in parts, and the
+  composition of the parts is argued, not proved.
 - The timing models carry one clock-to-output arc per output, from its
   longest path, so output hold must be timed at the top on the block's
   netlist and SPEF, not on the models (`doc/integration.rst`).
@@ -70,29 +84,33 @@ Figures that rest on the SRAM models (timing, power and drop) are
 estimates, because the fakeram macros have typical-only timing views and no
 power model.
 
-| Target | Limit | Measured in run 14 | Source |
-|---|---|---|---|
-| Throughput | at most 2.0 cycles per trace | 2.0 | bench `test=workload` under `signoff` |
-| Redirect to prediction | at most 6 cycles | 4 | bench `test=redirect,paths` |
-| Trace predictions after power-good | at most 300 cycles | 278 in RTL and in the four-state netlist run | bench `test=power_cycle`, `make check-power-cycle` |
-| Size | about 50,000 instances (estimate) | 40,376 cells at synthesis, 46,129 placed cells in the final database (fill, decap and taps aside), with `FTQ_DEPTH` 18, the top of the accepted 12 to 18 | `signoff`, `make check-slvt` |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +13.6 ps in func_on and func_iso; shift met | `signoff` |
-| Hold slack, FF | 0 | +8.2 ps | `signoff` |
-| Port skew at port registers | 5% of the period (55.55 ps) | 46.3 ps at SS, 34.6 ps at TT, 28.4 ps at FF | `signoff` |
-| Outline | about 2:1 at 54% | 258.768 x 129.6 um core, 1.997:1 (die 1.9645:1, 35,233 um2); 53.9% with the synthesized cells, 56.4% in the final database with repair buffers and taps | `make check-floorplan`, `make check-outline`, `signoff` goals |
-| SLVT share | at most 32% of cells | 1.0% of functional cells (474 of 46,129: clock buffers and 2 swapped cells) | `make check-slvt` |
-| Core clock insertion delay | at most 350 ps | 305.4 ps to the worst of 5,831 sinks of `core_clk`, SRAM clock pins included, extracted wires (late arrival 327.2 ps) | `make check-insertion` |
-| Static IR drop at peak | at most 2.4% per rail | VSS 1.94%, VDD 1.01%, VDD_TRACE 0.89%; an estimate, the SRAMs have no power model | `signoff` |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the survivors proved equal to the original RTL by `make formal-mutants`, the sweep mutant in four parts whose composition is argued, not proved | `signoff`, `make formal-mutants` |
-| Line and branch coverage | 90% | 98.4% of lines, 98.8% of branches | `signoff` |
-| Timing model against the block | within 3 ps a port | inputs equal, outputs within 2.4 ps at SS and FF | `make check-model` |
+| Target | Limit | Release 1.1, run 18 | Release 1.0, run 14 | Source |
+|---|---|---|---|---|
+| Throughput | at most 2.0 cycles per trace | 2.0 | 2.0 | bench `test=workload` under `signoff` |
+| Redirect to prediction | at most 6 cycles | 4 | 4 | bench `test=redirect,paths` |
+| Trace predictions after power-good | at most 300 cycles | 278 | 278 | bench `test=power_cycle`, `make check-power-cycle` |
+| Size | about 50,000 instances (estimate) | 31,724 cells at synthesis, 42,795 placed cells (fill, decap and taps aside) | 40,376 and 46,129 | `signoff`, `make check-slvt` |
+| Power at the peak workload (goal) | at most 77.5 mW | 74.06 mW, 62.65 mW of it the SRAM estimate | 80.34 mW | `signoff`, `make power-groups` |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +12.7 ps in func_on and func_iso; shift met | +13.6 ps | `signoff` |
+| Hold slack, FF | 0 | +7.0 ps | +8.2 ps | `signoff` |
+| Port skew at port registers | 5% of the period (55.55 ps) | 55.47 ps at SS, 55.20 ps at TT, **55.70 ps at FF (miss, pending)** | 46.3, 34.6 and 28.4 ps | `signoff` |
+| Clock slew | 60 ps | **66.9 ps at TT on 7 pins (miss, pending)** | met | `signoff` |
+| Pin capacitance | Liberty limits | **one data pin 0.4% over (miss, pending)** | met | `signoff` |
+| Outline | about 2:1 at 54% | 258.768 x 129.6 um core, fixed at RTL freeze; **51.5% with the synthesized cells (open, pending)**, 53.7% with repair buffers and taps | 53.9% and 56.4% | `make check-floorplan`, `make check-outline`, `signoff` goals |
+| SLVT share | at most 32% of cells | 1.3% (568 of 42,795) | 1.0% | `make check-slvt` |
+| Core clock insertion delay | at most 350 ps | 331.6 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 305.4 ps | `make check-insertion` |
+| Gate levels on a register's clock path | at most 1 | 1 (5,057 registers), 0 (852) | 1 | clock tree report, `make check-gates` |
+| Gating setup and hold at ENA | 0 | +90.2 ps at SS, +90.3 ps at FF, func_on and func_iso | one gate | `make gating` |
+| Static IR drop at peak | at most 2.4% per rail | VSS 2.16%, VDD 1.03%, VDD_TRACE 1.01% (estimate) | 1.94, 1.01 and 0.89% | `signoff` |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 8, 22 and 93 proved equal by `make formal-mutants`, 107 a real difference (pending) | 28 of 30, 19 of 20 | `signoff`, `make formal-mutants` |
+| Line and branch coverage | 90% | 98.8% of lines, 98.8% of branches | 98.4% and 98.8% | `signoff` |
+| Timing model against the block | within 3 ps a port | inputs equal, **outputs up to 5.2 ps optimistic (miss, pending)** | within 2.4 ps | `make check-model` |
 
-Power at the peak workload is 80.3 mW (62.6 mW of it in the SRAMs, an
-estimate). The router left 0 markers after its 13th iteration; global
-routing had no overflow, and the DRC deck left no marker of a rule that
-stock blocks keep. At 1.25 times the peak the VSS drop is 2.43% of the
-supply, which leaves 0.57% of the 3% limit for the package and the chip
-grid (`doc/integration.rst`).
+The router left 0 markers after its tenth iteration; global routing had no
+overflow, and the DRC deck left no marker of a rule that stock blocks keep.
+At 1.25 times the peak the VSS drop is 2.70% of the supply, which leaves
+0.30% of the 3% limit for the package and the chip grid
+(`doc/integration.rst`).
 
 ## Building and testing
 
@@ -111,9 +129,9 @@ which runs the lock, design, testbench, mutant and coverage checks of
 and supply checks, `signoff run --early` on the globally placed database,
 and the floorplan and scan check on the same database (and that check once
 on a planted fault).
-`.ci/run` calls it. In a fresh clone of commit `e4bf3a8` with an empty
-HOME and `THREADS=3`, beside the placement and clock tree stages of run 14,
-it passed in 16 min 52 s (run 14 record).
+`.ci/run` calls it. In a fresh clone of commit `c20dbb8` with an empty
+HOME and `THREADS=3`, beside the routing stage of run 17, it passed in
+about 7 min (5 passed, 0 failed).
 
 | Command | What it builds |
 |---|---|
@@ -150,6 +168,6 @@ each mutant that the bench cannot kill equal to the original RTL, with ABC's
 counterexample (run 14 record: six proofs held, six faults caught, 11 min
 11 s at `-j2`). `make formal-domain` tries the proof of the sweep mutant
 over the whole trace domain, which `pdr` left undecided after 9,000 s, a
-listed miss. `make signoff` runs all of them but `formal-domain`. `make check-bumps` holds the power
+listed miss. `make signoff` runs all of them but `formal-domain` and `formal-fill-s22` (the whole fill-unit proof of survivor 22, undecided at 1,800 s on the gated RTL; its two-part proof is among the proofs). `make check-bumps` holds the power
 sources in `signoff/next_fetch_predictor.bumps.toml` to the bumps that the
 power grid stage placed; `make bumps` writes that file.
