@@ -118,9 +118,47 @@ the two-cycle ERROR response when the size is not 32 bits, the address is not
 mapped, the core domain is in reset, the address phase came while the
 bridge was in reset, or an AHB reset cut the transfer off. IDLE and BUSY
 transfers get a zero-wait OKAY. Byte address bits 1:0 are ignored. Writes to
-read-only registers get OKAY and change nothing. The first access after an
-AHB reset has two more wait states than later ones. Hold ``core_reset_n``
-low for at least four core cycles.
+read-only registers get OKAY and change nothing. Hold ``core_reset_n`` low
+for at least four core cycles.
+
+The bridge raises its request to the register file at the edge after the
+address phase, or later while it still sees the acknowledge of the previous
+access high. An access that closely follows another can therefore have more
+wait states than an access to an idle bridge.
+
+AHB reset
+^^^^^^^^^
+
+An AHB reset alone resets only the bridge. Edges here are rising edges of
+``ahb_clk`` counted from the rise of ``ahb_reset_n``. Because ``ahb_reset_n``
+passes a two-flop synchronizer, the bridge enters reset two edges after the
+edge at which ``ahb_reset_n`` is first sampled low. It stays in reset up to
+edge 2 and takes an address phase again from edge 3.
+
+=================================================  ==============================================
+At an AHB reset                                    Outcome
+=================================================  ==============================================
+request to the register file high                  dropped at the bridge's first reset edge, but
+                                                   the register file can still serve it, before
+                                                   any access taken after the reset
+transfer in its data phase with ``ahb_hready``      two-cycle ERROR
+low at the bridge's first reset edge
+transfer in its data phase with ``ahb_hready``      dropped without a response, because the fabric
+high at a reset edge                               has ended it in its own reset
+address phase at edge 1 or 2                       two-cycle ERROR, ending at edge 3 or 4
+address phase at edge 3 to 6                       answered as outside a reset, but with the
+                                                   request raised at edge 7 or later
+=================================================  ==============================================
+
+The bridge raises no request before edge 7, and none before it has seen the
+acknowledge low. Its acknowledge synchronizer resets to one and samples the
+register file again from edge 3, so the acknowledge of a request cut off by
+the reset, which can rise after edge 2, holds the first request back and
+never ends the first access. An access whose address phase is at edge 3
+therefore has at least three more wait states than an access to an idle
+bridge, and returns its own read data or makes its own write. Note that the
+bridge can still raise the request of a write in the two edges before its
+reset, with the ``ahb_hwdata`` that it sees there.
 
 Registers
 ---------

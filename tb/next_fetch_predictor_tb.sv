@@ -1024,6 +1024,8 @@ module next_fetch_predictor_tb;
   longint ahb_release_cycle = -1000;
   bit ahb_checks = 1'b0;
   int wait_states = 0;
+  bit drop_at_bridge_reset = 1'b0;
+  bit reset_low_before = 1'b0;
 
   assign ahb_hready = ahb_state == 2 ? ahb_hreadyout : 1'b1;
 
@@ -1032,10 +1034,12 @@ module next_fetch_predictor_tb;
     logic resp = ahb_hresp;
     logic [31:0] rdata = ahb_hrdata;
     bit bridge_settled;
+    bit bridge_reset_next = reset_low_before;
     ahb_cycle++;
     if (!ahb_reset_n)
       ahb_reset_seen = 1'b1;
     ahb_reset_slots = ahb_reset_n ? 0 : ahb_reset_slots + 1;
+    reset_low_before = !ahb_reset_n;
     bridge_settled = ahb_checks && ahb_reset_n && ahb_cycle >= ahb_release_cycle + 3;
 
     if (address_now) begin
@@ -1047,7 +1051,10 @@ module next_fetch_predictor_tb;
     end
 
     // Abandon a transfer once the reset has passed the bridge's synchronizer, as a master would
-    if (ahb_reset_slots >= 3 && ahb_state != 0 && !request_during_reset) begin
+    // With drop_at_bridge_reset the master drops it one edge after it samples
+    // ahb_reset_n low, so the bus is idle at the bridge's first reset edge.
+    if ((ahb_reset_slots >= 3 || (drop_at_bridge_reset && bridge_reset_next)) && ahb_state != 0
+        && !request_during_reset) begin
       ahb_state = 0;
       ahb_aborted = 1'b1;
       ahb_done = 1'b1;
@@ -1885,18 +1892,108 @@ module next_fetch_predictor_tb;
     ahb_release_cycle = ahb_cycle;
   endtask
 
+  // Let the acknowledge of the last access fall
+  // Until the bridge has seen it low, it holds the next request back.
+  task automatic wait_bridge_idle();
+    repeat (8) @(ahb_tick);
+  endtask
+
+  // Cut an access off with an AHB reset and access the bridge at edge 3
+  // With lead 0 the request is up for one cycle before the bridge's first
+  // reset edge, so the register file acknowledges it late. After a reset of
+  // one edge that acknowledge is still high at edge 3.
+  task automatic cut_off_then_access(int hold, int lead, bit cut_write, bit first_write, int idle_waits,
+                                     inout logic [31:0] redirects_value);
+    logic [31:0] cut_value = random32();
+    logic [31:0] first_value = random32();
+    logic [31:0] expected;
+    logic [31:0] value;
+    longint end_edge;
+    string cut_kind = cut_write ? "write" : "read";
+    string first_kind = first_write ? "write" : "read";
+    string what = $sformatf("%s after a %s at edge A cut off by ahb_reset_n low at A+%0d to A+%0d", first_kind,
+                            cut_kind, lead, lead + hold - 1);
+
+    // Start the access to be cut off
+    wait_bridge_idle();
+    request_address = cut_write ? REDIRECTS : ID_REGISTER;
+    request_write = cut_write;
+    request_data = cut_value;
+    request_size = 3'b010;
+    request_trans = 2'b10;
+    ahb_done = 1'b0;
+    ahb_aborted = 1'b0;
+    ahb_request = 1'b1;
+    @(ahb_tick);
+    if (!address_now)
+      fail("bench: access to be cut off not placed");
+
+    // Drop ahb_reset_n in its data phase
+    repeat (lead) @(ahb_tick);
+    ahb_reset_pulse(hold);
+    if (ahb_done && !ahb_aborted && (response_error || (!cut_write && response_data != ID_VALUE)))
+      fail($sformatf("%s cut off by an AHB reset returned %h error %0d", cut_kind, response_data,
+                     response_error));
+
+    // Present the next access at edge 3
+    @(ahb_tick);
+    request_address = first_write || !cut_write ? REDIRECTS : ID_REGISTER;
+    request_write = first_write;
+    request_data = first_value;
+    ahb_done = 1'b0;
+    ahb_aborted = 1'b0;
+    ahb_request = 1'b1;
+    @(ahb_tick);
+    if (ahb_cycle != ahb_release_cycle + 2 || !address_now)
+      fail("bench: access after the AHB reset not placed at edge 3");
+    while (!ahb_done)
+      @(ahb_tick);
+    end_edge = ahb_cycle + 1 - ahb_release_cycle;
+
+    // Check the response
+    expected = cut_write ? ID_VALUE : redirects_value;
+    if (ahb_aborted || response_error)
+      fail({what, " answered ERROR"});
+    else if (!first_write && response_data != expected)
+      fail($sformatf("%s returned %h, expected %h", what, response_data, expected));
+    if (wait_states < idle_waits + 3)
+      fail($sformatf("%s ended at edge %0d after %0d wait states, fewer than %0d", what, end_edge, wait_states,
+                     idle_waits + 3));
+    note($sformatf("%s: address phase at edge 3, HREADY high at edge %0d, %0d wait states", what, end_edge,
+                   wait_states));
+
+    // Check the write's effect, then restore REDIRECTS
+    if (first_write) begin
+      expect_register(REDIRECTS, first_value, 32'hFFFF_FFFF, {what, ", read back"});
+      redirects_value = first_value;
+    end else if (cut_write) begin
+      read_register(REDIRECTS, value);
+      if (value != cut_value && value != redirects_value)
+        fail($sformatf("REDIRECTS reads %h after a write of %h cut off by an AHB reset", value, cut_value));
+      write_register(REDIRECTS, redirects_value);
+    end
+  endtask
+
   // AHB reset alone in mid-transfer
   task automatic test_ahb_reset();
     int point = find_point(TAKEN, 4'b0001);
     logic [31:0] value;
     bit error;
     longint earlier;
+    int idle_waits;
+    logic [31:0] redirects_value = 32'h5A5A_1234;
     trace_programs = 1 << TAKEN;
     fallback_programs = 1 << TAKEN;
     start_up(TAKEN, 60);
     redirect_to(point_start(point), point_history(point));
     set_ready(3);
-    write_register(REDIRECTS, 32'h5A5A_1234);
+    write_register(REDIRECTS, redirects_value);
+
+    // Count the wait states of an access to the idle bridge
+    wait_bridge_idle();
+    expect_register(ID_REGISTER, ID_VALUE, 32'hFFFF_FFFF, "ID with the bridge idle");
+    idle_waits = wait_states;
+    note($sformatf("an access to the idle bridge has %0d wait states", idle_waits));
 
     // Reset at every point of a read's handshake, then read another register at edge 3
     for (int delay = 0; delay < 12; delay++) begin
@@ -1927,6 +2024,9 @@ module next_fetch_predictor_tb;
       if (response_error || response_data != 32'h5A5A_1234)
         fail($sformatf("first read after an AHB reset %0d cycles into a read returned %h error %0d", delay,
                        response_data, response_error));
+      else if (wait_states < idle_waits + 3)
+        fail($sformatf("first read after an AHB reset %0d cycles into a read had %0d wait states, fewer than %0d",
+                       delay, wait_states, idle_waits + 3));
       expect_register(ID_REGISTER, ID_VALUE, 32'hFFFF_FFFF, "ID after an AHB reset");
     end
 
@@ -1973,6 +2073,15 @@ module next_fetch_predictor_tb;
         fail($sformatf("address phase at edge %0d of the AHB reset answered OKAY", edge_number));
       expect_register(REDIRECTS, 32'h5A5A_1234, 32'hFFFF_FFFF, "REDIRECTS after a remembered address phase");
     end
+
+    // Cut off each kind of access soon after its request rises, then access at edge 3
+    drop_at_bridge_reset = 1'b1;
+    for (int hold = 1; hold <= 3; hold++)
+      for (int lead = 0; lead < 4; lead++)
+        for (int kind = 0; kind < 4; kind++)
+          cut_off_then_access(hold, lead, kind[1], kind[0], idle_waits, redirects_value);
+    drop_at_bridge_reset = 1'b0;
+
     if (transfers == 0)
       fail("no fetch traffic during the AHB resets");
     set_ready(0);
