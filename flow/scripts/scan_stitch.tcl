@@ -220,6 +220,32 @@ if {[llength $gate_faults]} {
     error "[llength $gate_faults] clock gate faults: [join $gate_faults {; }]"
 }
 
+# Choose which flops may end a chain
+# The last flop's output net also carries the branch to its scan output gate
+# at the west edge. Runs 14 and 15 ended a trace chain on select.start_tag[1],
+# and the 90 um branch to its clamp lay on the worst setup path. So no chain
+# ends on a register of the next-fetch loop (target_select's registers, the
+# trace domain's lookup and hit registers) or on a flop with less than a
+# quarter of the clock period of setup slack at its output.
+set loop_registers {^(u_target_select\.|prediction_(start|history)\W|u_trace_domain/(select\.|parity_q\W|path_tag_q\W|history_q\W|hit_))}
+set end_slack [expr {$::env(CLOCK_PERIOD_PS) / 4.0}]
+estimate_parasitics -placement
+
+proc can_end {inst} {
+    global first_stages loop_registers end_slack
+    set name [$inst getName]
+    if {$name in $first_stages || [regexp $loop_registers $name]} {
+        return 0
+    }
+    return [expr {[get_property [get_pins $name/QN] slack_max] >= $end_slack}]
+}
+
+set loop_count 0
+foreach inst [concat $flops(core) $flops(ahb) $flops(trace)] {
+    incr loop_count [regexp $loop_registers [$inst getName]]
+}
+puts [format "Chain ends: never on the %d loop registers, nor below %.1f ps of setup slack" $loop_count $end_slack]
+
 # Split a domain's flop count into chains of equal length within one flop
 proc chain_lengths {total count} {
     set lengths {}
@@ -298,21 +324,6 @@ if {$ahb_count} {
     if {[llength $core_run]} {
         set ahb_order [lreverse [orient_run $ahb_order [center [lindex $core_run end]]]]
     }
-
-    # Move a synchronizer first stage off the end of the chain
-    set last [expr {$ahb_count - 1}]
-    for {set i $last} {$i >= 0} {incr i -1} {
-        if {[[lindex $ahb_order $i] getName] ni $first_stages} {
-            break
-        }
-    }
-    if {$i < 0} {
-        error "every ahb_clk flop is a synchronizer first stage"
-    }
-    if {$i != $last} {
-        set keep [lindex $ahb_order $i]
-        set ahb_order [concat [lreplace $ahb_order $i $i] [list $keep]]
-    }
     lset aon_runs $ahb_chain [concat $core_run $ahb_order]
 }
 
@@ -347,7 +358,25 @@ proc loop_runs {insts lengths} {
 
 set trace_runs [loop_runs $flops(trace) [chain_lengths [llength $flops(trace)] $trace_chains]]
 
+# Find the point where a scan output's wire leaves the chain: the gate that
+# drives the port, through buffers, or else the port itself
+proc output_point {port_name} {
+    global block
+    set bterm [$block findBTerm $port_name]
+    set driver [driver_of [$bterm getNet]]
+    while {$driver ne "" && [is_buffer [[$driver getInst] getMaster]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+    }
+    if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        return [port_center $bterm]
+    }
+    return [center [$driver getInst]]
+}
+
 # Pair each run with the port pair that costs the least wire, and turn it to match
+# The scan input's wire is a net of its own, while the scan output's wire
+# hangs on the last flop's output, so the output end counts double.
 proc assign_ports {runs in_pattern out_pattern fixed_tail} {
     global block
     set count [llength $runs]
@@ -366,7 +395,7 @@ proc assign_ports {runs in_pattern out_pattern fixed_tail} {
         set best ""
         foreach i $free {
             set in_point [port_center [$block findBTerm [format $in_pattern $i]]]
-            set out_point [port_center [$block findBTerm [format $out_pattern $i]]]
+            set out_point [output_point [format $out_pattern $i]]
             set turns {0 1}
             if {$r == $fixed_tail} {
                 set turns {0}
@@ -374,7 +403,7 @@ proc assign_ports {runs in_pattern out_pattern fixed_tail} {
             foreach turn $turns {
                 set path [expr {$turn ? [lreverse $run] : $run}]
                 set cost [expr {[distance $in_point [center [lindex $path 0]]] + \
-                    [distance $out_point [center [lindex $path end]]]}]
+                    2 * [distance $out_point [center [lindex $path end]]]}]
                 if {$best eq "" || $cost < [lindex $best 0]} {
                     set best [list $cost $i $path]
                 }
@@ -389,6 +418,108 @@ proc assign_ports {runs in_pattern out_pattern fixed_tail} {
 
 set aon_plan [assign_ports $aon_runs {scan_aon_in[%d]} {scan_aon_out[%d]} $ahb_chain]
 set trace_plan [assign_ports $trace_runs {scan_trace_in[%d]} {scan_trace_out[%d]} -1]
+
+# End each chain on the flop nearest its output gate that may end a chain,
+# from the chain's last 32 flops on the last flop's clock, or from further
+# back where none of those may end it, and turn the tail from that flop on
+proc end_chain {path out_port} {
+    set point [output_point $out_port]
+    set last [expr {[llength $path] - 1}]
+    set clock [lindex [clock_source [[lindex $path end] findITerm CLK]] 0]
+    set best ""
+    for {set i $last} {$i >= 0} {incr i -1} {
+        set flop [lindex $path $i]
+        if {[lindex [clock_source [$flop findITerm CLK]] 0] ne $clock} {
+            break
+        }
+        if {$best ne "" && $last - $i >= 32} {
+            break
+        }
+        if {[can_end $flop]} {
+            set gap [distance [center $flop] $point]
+            if {$best eq "" || $gap < [lindex $best 1]} {
+                set best [list $i $gap]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "$out_port: no flop on $clock at the end of its chain may end it"
+    }
+    lassign $best i gap
+    set flop [lindex $path $i]
+    set slack [get_property [get_pins [$flop getName]/QN] slack_max]
+    set note [format "ends on %s with %d later flops turned back, %.1f um from the output gate, setup slack %.1f ps" \
+        [$flop getName] [expr {$last - $i}] [expr {$gap / double($::dbu)}] $slack]
+    return [list [concat [lrange $path 0 [expr {$i - 1}]] [lreverse [lrange $path $i end]]] $note]
+}
+
+# Start every long hop inside a chain on a flop that may end a chain
+# A hop longer than 20 um, where the curve or the sweep jumps a gap or a
+# chain's tail was turned, loads its source flop's output net as the scan
+# output does. The run before such a hop is turned from a flop within 32
+# places on the same clock whose own hop then takes the long one, choosing
+# the turn that adds the least wire.
+proc guard_hops {path label} {
+    set limit [expr {20 * $::dbu}]
+    for {set k 0} {$k < [llength $path] - 1} {incr k} {
+        set source [lindex $path $k]
+        set target [center [lindex $path [expr {$k + 1}]]]
+        set hop [distance [center $source] $target]
+        if {$hop <= $limit || [can_end $source]} {
+            continue
+        }
+        set clock [lindex [clock_source [$source findITerm CLK]] 0]
+        set best ""
+        for {set j [expr {$k - 1}]} {$j >= 0 && $k - $j <= 32} {incr j -1} {
+            set flop [lindex $path $j]
+            if {[lindex [clock_source [$flop findITerm CLK]] 0] ne $clock} {
+                break
+            }
+            if {![can_end $flop]} {
+                continue
+            }
+            set cost [distance [center $flop] $target]
+            if {$j > 0} {
+                set before [lindex $path [expr {$j - 1}]]
+                set join [distance [center $before] [center $source]]
+                if {$join > $limit && ![can_end $before]} {
+                    continue
+                }
+                incr cost $join
+            }
+            if {$best eq "" || $cost < [lindex $best 1]} {
+                set best [list $j $cost]
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        set j [lindex $best 0]
+        set path [concat [lrange $path 0 [expr {$j - 1}]] [lreverse [lrange $path $j $k]] [lrange $path [expr {$k + 1}] end]]
+        puts [format "%s: hop of %.1f um from %s moved to %s" $label [expr {$hop / double($::dbu)}] \
+            [$source getName] [[lindex $path $k] getName]]
+    }
+
+    # Report the long hops that no turn could move
+    for {set k 0} {$k < [llength $path] - 1} {incr k} {
+        set source [lindex $path $k]
+        set hop [distance [center $source] [center [lindex $path [expr {$k + 1}]]]]
+        if {$hop > $limit && ![can_end $source]} {
+            puts [format "%s: hop of %.1f um from %s left" $label [expr {$hop / double($::dbu)}] [$source getName]]
+        }
+    }
+    return $path
+}
+
+# Choose each chain's end, then move its long hops
+foreach plan {aon_plan trace_plan} kind {aon trace} {
+    for {set i 0} {$i < [llength [set $plan]]} {incr i} {
+        lassign [end_chain [lindex [set $plan] $i] "scan_${kind}_out\[$i\]"] path note
+        lset $plan $i [guard_hops $path "scan_${kind}_in\[$i\]"]
+        set end_notes(scan_${kind}_out\[$i\]) $note
+        puts "scan_${kind}_out\[$i\] $note"
+    }
+}
 
 proc net_of {iterm} {
     global block
@@ -526,7 +657,7 @@ for {set i 0} {$i < $aon_chains} {incr i} {
     if {![string match "*u_scan_output_gate.*gate data input rewired*" $story]} {
         error "scan_aon_out\[$i\] is not driven by a test-mode gate: $story"
     }
-    puts $file "scan_aon_out\[$i\]: $story; lockup latches $latches"
+    puts $file "scan_aon_out\[$i\]: $story; lockup latches $latches; $end_notes(scan_aon_out\[$i\])"
 }
 for {set i 0} {$i < $trace_chains} {incr i} {
     set path [lindex $trace_plan $i]
@@ -537,7 +668,7 @@ for {set i 0} {$i < $trace_chains} {incr i} {
     if {![string match "*u_isolation_clamp_scan.*gate data input rewired*" $story]} {
         error "scan_trace_out\[$i\] is not driven by an isolation clamp: $story"
     }
-    puts $file "scan_trace_out\[$i\]: $story"
+    puts $file "scan_trace_out\[$i\]: $story; $end_notes(scan_trace_out\[$i\])"
 }
 close $file
 
@@ -615,7 +746,7 @@ proc next_scan_element {net} {
 }
 
 proc trace_chain {in_port out_port} {
-    global block trace_prefix first_stages dbu
+    global block trace_prefix first_stages loop_registers dbu
     set net [[$block findBTerm $in_port] getNet]
     set flops 0
     set latches 0
@@ -636,7 +767,8 @@ proc trace_chain {in_port out_port} {
             if {[$object getName] ne $out_port} {
                 error "$in_port reaches [$object getName] instead of $out_port"
             }
-            incr length [distance $point [port_center $object]]
+            set out_length [distance $point [port_center $object]]
+            incr length $out_length
             break
         }
         if {$kind eq "flop"} {
@@ -672,18 +804,23 @@ proc trace_chain {in_port out_port} {
     if {$last in $first_stages} {
         error "$in_port ends on the synchronizer first stage $last"
     }
-    return [list $flops [lindex $domains 0] $clocks $latches $clamps [expr {$length / double($dbu)}]]
+    if {[regexp $loop_registers $last]} {
+        error "$in_port ends on the loop register $last"
+    }
+    return [list $flops [lindex $domains 0] $clocks $latches $clamps [expr {$length / double($dbu)}] \
+        [expr {$out_length / double($dbu)}]]
 }
 
 set file [open $reports/scan_chains.txt w]
-puts $file [format "%-18s %-18s %-10s %6s %8s %7s %10s  %s" "scan input" "scan output" domain flops latches clamps "length um" clocks]
+puts $file [format "%-18s %-18s %-10s %6s %8s %7s %10s %7s  %s" "scan input" "scan output" domain flops latches clamps \
+    "length um" "out um" clocks]
 set lengths(always-on) {}
 set lengths(trace) {}
 foreach {kind count} [list aon $aon_chains trace $trace_chains] {
     for {set i 0} {$i < $count} {incr i} {
         set in_port "scan_${kind}_in\[$i\]"
         set out_port "scan_${kind}_out\[$i\]"
-        lassign [trace_chain $in_port $out_port] flop_count domain clocks latches clamps length
+        lassign [trace_chain $in_port $out_port] flop_count domain clocks latches clamps length out_length
         if {($kind eq "trace") != ($domain eq "trace")} {
             error "$in_port holds $domain flops"
         }
@@ -691,8 +828,8 @@ foreach {kind count} [list aon $aon_chains trace $trace_chains] {
             error "$out_port passes $clamps isolation clamps"
         }
         lappend lengths($domain) $flop_count
-        puts $file [format "%-18s %-18s %-10s %6d %8d %7d %10.0f  %s" $in_port $out_port $domain $flop_count $latches \
-            $clamps $length [join $clocks " -> "]]
+        puts $file [format "%-18s %-18s %-10s %6d %8d %7d %10.0f %7.1f  %s" $in_port $out_port $domain $flop_count \
+            $latches $clamps $length $out_length [join $clocks " -> "]]
     }
 }
 set stitched 0
