@@ -308,7 +308,9 @@ read_spef $views/${design}_$corner.spef
 # The clock port's driving cell would otherwise count into every arc, and
 # the load tables would count the output load twice. An output load read
 # and then set to zero still stood in the clock-to-output delays (34 ps
-# more at the slow corner on run 13's views), so the loads are never read.
+# more at the slow corner on run 13's views), so the loads are not read
+# before the model is written. The derates are noted, to be set again once
+# the outputs have been timed without them.
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 rename set_load set_load_skipped
@@ -316,25 +318,136 @@ set skipped_loads {}
 proc set_load {args} {
     lappend ::skipped_loads $args
 }
+rename set_timing_derate set_timing_derate_noted
+set derates {}
+proc set_timing_derate {args} {
+    lappend ::derates $args
+    set_timing_derate_noted {*}$args
+}
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell ""
 rename set_driving_cell_skipped set_driving_cell
 rename set_load ""
 rename set_load_skipped set_load
+rename set_timing_derate ""
+rename set_timing_derate_noted set_timing_derate
 set_propagated_clock [all_clocks]
 
 # Write the model without the source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
-puts "Timing model written to $views/${design}_${mode}_$corner.lib"
+set model $views/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner $model
+
+# Time the outputs on their loads, without the derates, as the model is
+# The writer extends each clock-to-output delay from the unloaded port by
+# the driver's table alone. That leaves out the delay of the output wire
+# into the load, which made run 18's model read fetch_target1[35] 3.9 ps
+# early at the slow corner and 5.2 ps at the fast. The tables are shifted
+# below to the block's own arrival and slew at each port's load.
+foreach arguments $skipped_loads {
+    set_load {*}$arguments
+}
+unset_timing_derate
+
+# Read the parasitics again, since a load set once the block has been timed
+# drops the wires of its nets
+read_spef $views/${design}_$corner.spef
+sta::worst_slack_cmd max
+
+# Find each output's load, its slew and its latest clocked arrival by clock
+# edge. Paths from an input are left out, since the model times them as
+# combinational arcs.
+set loaded [dict create]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin_error pin $port]
+    set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
+    dict set loaded $name load [sta::capacitance_sta_ui $load]
+    foreach rf {rise fall} {
+        dict set loaded $name ${rf}_transition [get_property $port slew_max_$rf]
+        set paths [[lindex [$pin vertices] 0] path_iterator $rf max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+            if {[[[$path start_path] pin] is_top_level_port]} continue
+            set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set arrival [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+            foreach source [get_property [get_clocks $clock] sources] {
+                set key [list [get_full_name $source] [expr {$edge eq "rise" ? "rising_edge" : "falling_edge"}] cell_$rf]
+                if {![dict exists $loaded $name $key] || [dict get $loaded $name $key] < $arrival} {
+                    dict set loaded $name $key $arrival
+                }
+            }
+        }
+        $paths finish
+    }
+}
+
+# Read a one-axis table at a load, linearly between and beyond its points
+proc table_value {axis values x} {
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    set i 0
+    while {$i < [llength $axis] - 2 && $x > [lindex $axis $i+1]} {
+        incr i
+    }
+    lassign [lrange $axis $i $i+1] x0 x1
+    lassign [lrange $values $i $i+1] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Shift each clock-to-output table by its difference from the block at the
+# pin capacitance written plus the port's load, where the top reads it
+set file [open $model]
+set lines [split [read $file] "\n"]
+close $file
+set report [open $reports/views_${mode}_${corner}_outputs.txt w]
+puts $report "Clock-to-output arcs of the $mode model at the $corner corner against the block on the output loads, in ps and fF"
+puts $report [format "%-28s %-10s %-15s %-16s %7s %9s %9s %7s" port clock timing table load model block shift]
+set written {}
+set pin ""
+set type ""
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {^\s*capacitance : (\S+);} $line -> capacitance]} {
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        set axis {}
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> text]} {
+        set axis [split [string map {" " ""} $text] ,]
+    } elseif {$type in {rising_edge falling_edge} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head text tail]} {
+        set key [expr {[string match cell_* $table] ? [list $related $type $table] : $table}]
+        if {![dict exists $loaded $pin $key]} {
+            error "no clocked arrival at $pin on its load for the model's $related $type $table"
+        }
+        set values [split $text ,]
+        set load [expr {$capacitance + [dict get $loaded $pin load]}]
+        set before [table_value $axis $values $load]
+        set target [dict get $loaded $pin $key]
+        set shift [expr {$target - $before}]
+        set line $head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail
+        puts $report [format "%-28s %-10s %-15s %-16s %7.2f %9.2f %9.2f %7.2f" $pin $related $type $table $load \
+            $before $target $shift]
+    }
+    lappend written $line
+}
+close $report
+set file [open $model w]
+puts -nonewline $file [join $written "\n"]
+close $file
+puts "Timing model written to $model, clock-to-output arcs set to the block on the output loads\
+    ($reports/views_${mode}_${corner}_outputs.txt)"
 if {$mode ne $::env(SDC_MODE)} {
     exit
 }
 
-# Restore the output loads for the block's own figures
-foreach arguments $skipped_loads {
-    set_load {*}$arguments
+# Apply the derates again for the block's own figures
+foreach arguments $derates {
+    set_timing_derate {*}$arguments
 }
 
 # Record the corner's slack and the core clock's insertion delay at the
