@@ -10,6 +10,8 @@ SCAN_PORT_BUFFER  ?= BUFx2_ASAP7_75t_R
 CTS_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_$(CLOCK_TAG)
 CTS_BUFFERS          ?= $(foreach size,4 8 12,BUFx$(size)_ASAP7_75t_$(CLOCK_TAG))
 CTS_CLUSTER_SIZE     ?= 20
+# Loads of a branch buffer in the ungated registers' trees, and of their roots
+CTS_BRANCH_SIZE      ?= 6
 CTS_CLUSTER_DIAMETER ?= 50
 CTS_MAX_INSERTION_PS ?= 350
 # The tree stage times placement estimates of the wires, which read 20 to
@@ -19,10 +21,16 @@ CTS_MAX_INSERTION_PS ?= 350
 # limit above.
 CTS_INSERTION_STOP_PS ?= 370
 CTS_DELAY_STEP_PS    ?= 22
+# Balance target: a percentile of the arrivals of the ungated leaves and the
+# gates, weighted by their registers. Gated registers aim earlier where the
+# setup slack into them keeps CTS_GATE_SETUP_KEEP_PS beyond that.
+CTS_BALANCE_PERCENTILE ?= 75
+CTS_GATE_EARLY_PS      ?= 11
+CTS_GATE_SETUP_KEEP_PS ?= 30
 # Registers clocked late (a regular expression): the FTQ head data registers, head_valid_q aside
 CTS_LATE_REGISTERS   ?= ^u_ftq\.head_[a-uw-z]
 CTS_LATE_BUFFERS     ?= 2
-CTS_LATE_LIMIT_PS    ?= 45
+CTS_LATE_LIMIT_PS    ?= 40
 
 # Stop the tree and routing stages when setup slack at the slow corner is
 # worse than this before repair and the total is worse than a hundred times
@@ -51,7 +59,7 @@ ROUTE_REPAIR_ITERATIONS  ?= 16
 ROUTE_REPAIR_REACH       ?= 1.0
 ROUTE_REPAIR_SHIFT       ?= 6
 ROUTE_SLEW_MARGIN        ?= 35
-ROUTE_CAP_MARGIN         ?= 10
+ROUTE_CAP_MARGIN         ?= 20
 # Setup margin at global route, whose wires read faster than the extracted
 # ones. On run 11's routed database, 95% of the 200 worst setup endpoints
 # lost at most 63 ps from global route to extraction, the access-cycle
@@ -60,6 +68,10 @@ ROUTE_SETUP_MARGIN_PS    ?= 63
 
 # Threshold-voltage swaps on the routed database, with a setup margin
 ECO_SETUP_MARGIN_PS ?= 10
+# Margins of the slew and capacitance repair on the routed wires, which runs
+# only where a pin is over its limit
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN  ?= 10
 
 # Finishing
 GDS_EMPTY_MACROS ?= fakeram.*
@@ -73,22 +85,23 @@ export VIEWS_UPF
 # Settings that each stage's stamp holds
 settings_of = $(foreach name,$(1),$(name)=$($(name)))
 SCAN_SETTINGS   := $(call settings_of,SCAN_AON_CHAINS SCAN_TRACE_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER)
-CTS_SETTINGS    := $(call settings_of,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  CTS_MAX_INSERTION_PS CTS_INSERTION_STOP_PS CTS_DELAY_STEP_PS CTS_LATE_REGISTERS CTS_LATE_BUFFERS CTS_LATE_LIMIT_PS SETUP_STOP_PS)
+CTS_SETTINGS    := $(call settings_of,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BRANCH_SIZE CTS_CLUSTER_DIAMETER \
+  CTS_MAX_INSERTION_PS CTS_INSERTION_STOP_PS CTS_DELAY_STEP_PS CTS_BALANCE_PERCENTILE CTS_GATE_EARLY_PS CTS_GATE_SETUP_KEEP_PS \
+  CTS_LATE_REGISTERS CTS_LATE_BUFFERS CTS_LATE_LIMIT_PS SETUP_STOP_PS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN)
 ROUTE_SETTINGS  := $(call settings_of,SETUP_STOP_PS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CLOCK_BOTTOM_LAYER \
   ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_ITERATIONS ROUTE_REPAIR_REACH ROUTE_REPAIR_SHIFT \
   ROUTE_SLEW_MARGIN \
   ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN_PS)
-ECO_SETUP_MARGIN := $(call settings_of,ECO_SETUP_MARGIN_PS)
+ECO_SETUP_MARGIN := $(call settings_of,ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_CAP_MARGIN)
 FINISH_SETTINGS := $(call settings_of,FILL_CELLS GDS_EMPTY_MACROS)
 VIEWS_SETTINGS  := $(call settings_of,VIEWS_DIR)
 
 export SCAN_AON_CHAINS SCAN_TRACE_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_INSERTION_PS CTS_INSERTION_STOP_PS CTS_DELAY_STEP_PS
-export CTS_LATE_REGISTERS CTS_LATE_BUFFERS CTS_LATE_LIMIT_PS
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BRANCH_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_INSERTION_PS CTS_INSERTION_STOP_PS CTS_DELAY_STEP_PS
+export CTS_BALANCE_PERCENTILE CTS_GATE_EARLY_PS CTS_GATE_SETUP_KEEP_PS CTS_LATE_REGISTERS CTS_LATE_BUFFERS CTS_LATE_LIMIT_PS
 export SETUP_STOP_PS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CLOCK_BOTTOM_LAYER ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION
 export ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_ITERATIONS ROUTE_REPAIR_REACH ROUTE_REPAIR_SHIFT
-export ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN_PS ECO_SETUP_MARGIN_PS
+export ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_CAP_MARGIN
 export FILL_CELLS GDS_EMPTY_MACROS VIEWS_DIR FLOW_HOME KLAYOUT
 
 .PHONY: scan cts route eco finish views
@@ -132,9 +145,9 @@ route: $(BUILD)/route.odb
 route-repair:
 	$(call run_stage,route_repair,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/route_repair.tcl)
 
-# Threshold-voltage repair on the routed database
-ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)/eco_choose.tcl $(FLOW_SCRIPTS)/eco.tcl \
-  $(COMMON_TCL)
+# Slew, capacitance and fanout repair, then threshold-voltage repair, on the routed database
+ECO_INPUTS := $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILE) $(FLOW_SCRIPTS)/eco_electrical.tcl \
+  $(FLOW_SCRIPTS)/eco_choose.tcl $(FLOW_SCRIPTS)/eco.tcl $(COMMON_TCL)
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,eco $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN),$(ECO_INPUTS))
@@ -143,8 +156,9 @@ $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 # faster than the extracted wires, so each round starts from the last
 # round's database, timed on the extraction again
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
-	$(call run_stage,eco_choose_1,env ECO_ROUND=1 ECO_FROM=route.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)
-	$(call run_stage,eco_1,env ECO_ROUND=1 ECO_FROM=route.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
+	$(call run_stage,eco_electrical,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_electrical.tcl)
+	$(call run_stage,eco_choose_1,env ECO_ROUND=1 ECO_FROM=eco_electrical.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)
+	$(call run_stage,eco_1,env ECO_ROUND=1 ECO_FROM=eco_electrical.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
 	$(call run_stage,eco_choose_2,env ECO_ROUND=2 ECO_FROM=eco.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)
 	$(call run_stage,eco_2,env ECO_ROUND=2 ECO_FROM=eco.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
 	$(call run_stage,eco_choose_3,env ECO_ROUND=3 ECO_FROM=eco.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco_choose.tcl)

@@ -108,24 +108,33 @@ set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin
 set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]
 set gate_clock [$gate findITerm CLK]
 
-# Halve a set of pins along the wider side of their box until each part holds at most limit
+# Halve a set of pins at the middle of the wider side of their box until
+# each part holds at most limit pins and spans at most span database units
+# Halving at the median instead split the 17 FTQ entries' gates into two
+# clusters, one of which was fed from 140 um away.
 proc pin_centre {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc split_pins {pins limit} {
-    if {[llength $pins] <= $limit} {
-        return [list $pins]
-    }
+proc split_pins {pins limit {span 0}} {
     set xs [lmap pin $pins {lindex $pin 1}]
     set ys [lmap pin $pins {lindex $pin 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_pins [lrange $sorted $half end] $limit]]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] == 1 || ([llength $pins] <= $limit && ($span == 0 || max($width, $height) <= $span))} {
+        return [list $pins]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $pins]
+    set values [lmap pin $sorted {lindex $pin $index}]
+    set middle [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
+    set half [llength [lsearch -all -exact -inline [lmap value $values {expr {$value <= $middle}}] 1]]
+    if {$half == 0 || $half == [llength $sorted]} {
+        set half [expr {[llength $sorted] / 2}]
+    }
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_pins [lrange $sorted $half end] $limit $span]]
 }
 
 # Sort the group gates by the clock and domain that feed them
@@ -152,88 +161,83 @@ foreach pin [concat [list $gate_clock] [dict get $gate_clocks aon] [dict get $ga
 }
 buffer_clock_loads $port_net $always_on_loads [list $port_x $port_y] clkbuf_port_core_clk
 buffer_clock_loads $port_net [list $gate_clock] [list $port_x $port_y] clkbuf_port_trace_gate
-# Feed the core clock's gates from the port by one root buffer for each
-# cluster of gates in a domain, so that a gate near the port is not
-# clocked through the tree that reaches the farthest ones
-set gate_roots {}
-set root_gates [dict create]
-foreach domain {aon trace} {
-    set pins [lmap pin [dict get $gate_clocks $domain] {concat [list $pin] [pin_centre $pin]}]
-    if {![llength $pins]} {
-        continue
-    }
-    set index 0
-    foreach cluster [split_pins $pins $::env(CTS_CLUSTER_SIZE)] {
-        set name clkbuf_port_gates_${domain}_$index
-        set loads [lmap pin $cluster {lindex $pin 0}]
-        buffer_clock_loads $port_net $loads [list $port_x $port_y] $name
-        lappend gate_roots $name
-        dict set root_gates $name [lmap pin $loads {[$pin getInst] getName}]
-        incr index
-    }
-}
 set gate_net [[$gate findITerm GCLK] getNet]
 buffer_clock_loads $gate_net [clock_loads $gate_net] [$gate getLocation] clkbuf_gate_trace_clock
-assign_added_cells
-legalize_domains
-detailed_placement
 
-# Fix the root buffers in place, since the tree builder moves a root driver to the middle of its tree
-foreach name [concat {clkbuf_port_core_clk clkbuf_port_trace_gate clkbuf_gate_trace_clock} $gate_roots] {
-    [$block findInst $name] setPlacementStatus FIRM
-}
-
-# Give each group gate one level of leaf buffers, a cluster of registers each
-# The tree builder would put a root buffer and three or four levels below
-# every gate, which took the gated registers up to 70 ps past the ungated
-# ones. Clusters come from halving the registers along the wider side of
-# their box until each holds at most CTS_CLUSTER_SIZE.
-# BUFx4 leaves gave up to 75 ps of clock slew at TT over spread engine rows
-set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
-set gate_leaves [dict create]
-set count 0
-foreach group_gate $group_gates {
-    set net [[$group_gate findITerm GCLK] getNet]
-    set pins [lmap iterm [clock_loads $net] {concat [list $iterm] [pin_centre $iterm]}]
-    set clusters [split_pins $pins $::env(CTS_CLUSTER_SIZE)]
-    foreach cluster $clusters {
+# Drive each cluster of a clock net's loads from a buffer at the cluster's centre
+proc buffer_clusters {net loads limit span master prefix} {
+    global block
+    set pins [lmap iterm $loads {concat [list $iterm] [pin_centre $iterm]}]
+    set buffers {}
+    foreach cluster [split_pins $pins $limit [expr {round($span * $::dbu)}]] {
         set xs [lmap pin $cluster {lindex $pin 1}]
         set ys [lmap pin $cluster {lindex $pin 2}]
-        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        set buffer [odb::dbInst_create $block $leaf_master clkbuf_gate_leaf_$count]
-        set leaf_net [odb::dbNet_create $block clknet_gate_leaf_$count]
-        $leaf_net setSigType CLOCK
+        set index [incr ::cluster_count($prefix)]
+        set buffer [odb::dbInst_create $block $master clkbuf_${prefix}_$index]
+        set cluster_net [odb::dbNet_create $block clknet_${prefix}_$index]
+        $cluster_net setSigType CLOCK
         foreach pin $cluster {
             [lindex $pin 0] disconnect
-            [lindex $pin 0] connect $leaf_net
+            [lindex $pin 0] connect $cluster_net
         }
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $leaf_net
-        $buffer setLocation {*}$centre
+        [$buffer findITerm Y] connect $cluster_net
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
         $buffer setPlacementStatus PLACED
-        incr count
+        lappend buffers $buffer
     }
-    dict set gate_leaves [$group_gate getName] [llength $clusters]
+    return $buffers
+}
 
-    # Drive the leaf buffers from a strong buffer at the gate
-    # An ICG driving the leaves' wires itself gave up to 185 ps of slew and
-    # 99 ps of delay.
-    set gate_clock_net [odb::dbNet_create $block clknet_gate_root_[dict size $gate_leaves]]
+# Build a tree below a net level by level: buffers at clusters of its
+# loads, then buffers at clusters of those, with twice the span at each level
+# up, until the net drives at most CTS_BRANCH_SIZE loads
+proc build_tree {net limit span master prefix} {
+    set loads [clock_loads $net]
+    set levels {}
+    while {[llength $levels] == 0 || [llength $loads] > $::env(CTS_BRANCH_SIZE)} {
+        if {[llength $levels] > 8} {
+            error "the tree below [$net getName] does not narrow: [llength $loads] loads at level [llength $levels]"
+        }
+        set buffers [buffer_clusters $net $loads $limit $span $master ${prefix}_[llength $levels]]
+        lappend levels $buffers
+        set loads [lmap buffer $buffers {$buffer findITerm A}]
+        set limit $::env(CTS_BRANCH_SIZE)
+        set span [expr {2 * $span}]
+        set master $::branch_master
+    }
+    return $levels
+}
+
+# Give each group gate one level of leaf buffers at its registers' clusters,
+# driven from a strong buffer at the gate
+# The tree builder would put a root buffer and three or four levels below
+# every gate, which took the gated registers up to 70 ps past the ungated
+# ones. An ICG driving the leaves' wires itself gave up to 185 ps of slew.
+# BUFx4 leaves gave up to 75 ps of clock slew at TT over spread engine rows.
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+set branch_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 2]]
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set gate_leaves [dict create]
+foreach group_gate $group_gates {
+    set net [[$group_gate findITerm GCLK] getNet]
+    set leaves [buffer_clusters $net [clock_loads $net] $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER) \
+        $leaf_master gate_leaf]
+    dict set gate_leaves [$group_gate getName] [llength $leaves]
+    set index [dict size $gate_leaves]
+    set gate_clock_net [odb::dbNet_create $block clknet_gate_root_$index]
     $gate_clock_net setSigType CLOCK
     [$group_gate findITerm GCLK] disconnect
     [$group_gate findITerm GCLK] connect $gate_clock_net
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_gate_root_[dict size $gate_leaves]]
+    set root [odb::dbInst_create $block $root_master clkbuf_gate_root_$index]
     [$root findITerm A] connect $gate_clock_net
     [$root findITerm Y] connect $net
     $root setLocation {*}[$group_gate getLocation]
     $root setPlacementStatus PLACED
 }
-puts "Leaf buffers below the group gates: $count"
-assign_added_cells
-legalize_domains
-detailed_placement
+puts "Leaf buffers below the group gates: $::cluster_count(gate_leaf)"
 
-# Take the SRAM clock pins off the tree, to hang them on its leaves afterwards
+# Take the SRAM clock pins off the trees, to hang them on the register leaves afterwards
 # The tree builder puts macros on a tree of their own, clocked well before the registers.
 set sram_roots {}
 foreach inst [$block getInsts] {
@@ -250,17 +254,47 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_roots]"
 
+# Build the trees of the ungated registers and of the group gates in the same way
+# With 85% of the registers behind group gates, the tree builder clustered
+# the sparse ungated ones into leaves far apart and hung up to 16 of them
+# on one branch buffer, so that a trace-domain leaf sat 160 um from its
+# branch and gave 67 ps of clock slew at TT, and its trees to the gates put
+# some gates 60 ps after others. Here every leaf is at the same depth, near
+# its registers and near the centre of the leaves that share its branch.
+foreach root {clkbuf_port_core_clk clkbuf_gate_trace_clock} {
+    set levels [build_tree [[[$block findInst $root] findITerm Y] getNet] $::env(CTS_CLUSTER_SIZE) \
+        $::env(CTS_CLUSTER_DIAMETER) $leaf_master tree]
+    puts "Tree below $root: [join [lmap level $levels {llength $level}] {, }] buffers from the leaves up"
+}
+
+# Feed the core clock's gates of each domain from a root buffer at the
+# port, through a tree whose first level drives clusters of gates
+set gate_roots {}
+set root_gates [dict create]
+foreach domain {aon trace} {
+    set pins [dict get $gate_clocks $domain]
+    if {![llength $pins]} {
+        continue
+    }
+    set root [buffer_clock_loads $port_net $pins [list $port_x $port_y] clkbuf_port_gates_$domain]
+    set levels [build_tree [[$root findITerm Y] getNet] $::env(CTS_BRANCH_SIZE) [expr {2 * $::env(CTS_CLUSTER_DIAMETER)}] \
+        $branch_master gates_$domain]
+    foreach buffer [lindex $levels 0] {
+        lappend gate_roots [$buffer getName]
+        dict set root_gates [$buffer getName] [lmap pin [clock_loads [[$buffer findITerm Y] getNet]] {[$pin getInst] getName}]
+    }
+    puts "Tree below clkbuf_port_gates_$domain: [join [lmap level $levels {llength $level}] {, }] buffers from the gates up"
+}
+assign_added_cells
+legalize_domains
+detailed_placement
+
 # Build the trees from the clock buffers, which the resizer may not use
 set clock_buffers [get_lib_cells [lmap kind {BUF CKINV HB INV} {subst {*/${kind}*_ASAP7_75t_$::env(CLOCK_TAG)}}]]
 unset_dont_use $clock_buffers
-# Name the nets to build, so that no tree goes above the port and gate buffers
-# The gated branch is then not balanced by the tree builder, but by the steps below.
-set tree_nets [list clkbuf_port_core_clk_out clkbuf_gate_trace_clock_out [$ahb_net getName]]
-foreach name $gate_roots {
-    lappend tree_nets ${name}_out
-}
+# Build only the AHB clock's tree with the tree builder
 clock_tree_synthesis \
-    -clk_nets [join $tree_nets " "] \
+    -clk_nets [$ahb_net getName] \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
@@ -307,44 +341,6 @@ proc leaf_nets {root} {
     }
     return $leaves
 }
-
-# Give each SRAM a leaf buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest register leaf, so that it sits at leaf depth
-set file [open $reports/cts_sram_clocks.txt w]
-set count 0
-foreach pair $sram_roots {
-    lassign $pair inst root_name
-    set pin [$inst findITerm clk]
-    set pin_box [$pin getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    foreach net [leaf_nets [$block findNet $root_name]] {
-        set driver [[driver_of $net] getInst]
-        lassign [$driver getLocation] x y
-        set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $d < [lindex $best 0]} {
-            set best [list $d $driver]
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf of $root_name for [$inst getName]"
-    }
-    lassign $best d leaf
-    set parent [[$leaf findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$count"]
-    set clock_net [odb::dbNet_create $block "clknet_sram_$count"]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $clock_net
-    $pin connect $clock_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts $file [format "%s: %s %s on %s (root %s), beside leaf %s %.1f um away" [$inst getName] \
-        [[$leaf getMaster] getName] [$buffer getName] [$parent getName] $root_name [$leaf getName] [expr {$d / double($dbu)}]]
-    incr count
-}
-close $file
 
 # Bring the added clock buffers into their domains and legalize
 assign_added_cells
@@ -459,90 +455,214 @@ proc report_insertion {file stage} {
     return $worst
 }
 
-# Balance the gated branch against the always-on tree with delay buffers at
-# the root of the earlier one
 proc mean_latency {latencies kind {clock core_clk}} {
     set times [lmap pair [dict get $latencies "$clock slow $kind"] {lindex $pair 0}]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
 }
 
-set latencies [sink_latencies]
-set offset [expr {[mean_latency $latencies trace_regs] - [mean_latency $latencies aon_regs]}]
-set early_root [expr {$offset > 0 ? "clkbuf_port_core_clk" : "clkbuf_port_trace_gate"}]
-set step $::env(CTS_DELAY_STEP_PS)
-set delays [expr {int(abs($offset) / $step + 0.5)}]
-puts [format "Gated branch %.1f ps after the always-on tree; %d delay buffers before %s" $offset $delays $early_root]
-set root [$block findInst $early_root]
-for {set i 0} {$i < $delays} {incr i} {
-    set input [$root findITerm A]
-    set net [$input getNet]
-    buffer_clock_loads $net [list $input] [$root getLocation] clkbuf_balance_$i
-}
-if {$delays} {
-    assign_added_cells
-    legalize_domains
-    detailed_placement
-    estimate_parasitics -placement
+proc mean_of {names} {
+    set times {}
+    foreach name $names {
+        if {[dict exists $::sink_delays $name]} {
+            lappend times [dict get $::sink_delays $name]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "no clock arrival for [lindex $names 0] and the rest of its group"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # Offsets of each group gate's registers from the ungated registers of its clock, in ps
 proc gate_offsets {} {
-    global gate_registers gated_registers block gate_clock_names
     set latencies [sink_latencies]
     set offsets [dict create]
-    dict for {gate_name names} $gate_registers {
+    dict for {gate_name names} $::gate_registers {
         set clock [dict get $::gate_clock_names $gate_name]
-        set times {}
-        foreach name $names {
-            if {[dict exists $::sink_delays $name]} {
-                lappend times [dict get $::sink_delays $name]
-            }
-        }
-        if {[llength $times] == 0} {
-            error "no clock arrival for the registers of $gate_name"
-        }
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        dict set offsets $gate_name [expr {$mean - [mean_latency $latencies aon_regs $clock]}]
+        dict set offsets $gate_name [expr {[mean_of $names] - [mean_latency $latencies aon_regs $clock]}]
     }
     return $offsets
 }
 
 # Put delay buffers in front of a clock pin
 proc delay_clock_pin {inst term count prefix} {
-    global block
     for {set i 0} {$i < $count} {incr i} {
         set pin [$inst findITerm $term]
         buffer_clock_loads [$pin getNet] [list $pin] [$inst getLocation] ${prefix}_$i
     }
 }
 
-# Balance the group gates against the ungated registers of their clock
-# The gates' root buffer first takes the delay that the latest gate of its
-# root lacks, and each gate then takes what it alone lacks, in steps of one
-# delay buffer. A gate later than the rest cannot be made earlier here.
+proc legalize_clock_buffers {} {
+    assign_added_cells
+    legalize_domains
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Collect the units to balance: each leaf of the ungated registers' trees,
+# with its registers, and each group gate of the core clock
+set units [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_tree_0_\d+$} [$inst getName]]} {
+        set names {}
+        foreach iterm [clock_loads [[$inst findITerm Y] getNet]] {
+            lappend names [string map {\\ ""} [[$iterm getInst] getName]]
+        }
+        dict set units [$inst getName] [list $inst A $names]
+    }
+}
+foreach group_gate $group_gates {
+    if {[dict get $gate_clock_names [$group_gate getName]] eq "core_clk"} {
+        dict set units [$group_gate getName] [list $group_gate CLK [dict get $gate_registers [$group_gate getName]]]
+    }
+}
+
 set initial_offsets [gate_offsets]
+
+# Set the target at a percentile of the units' arrivals, weighted by their
+# registers, so that a few far leaves do not raise it for all
+set weighted {}
+dict for {name unit} $units {
+    lassign $unit inst term names
+    lappend weighted [list [mean_of $names] [llength $names]]
+}
+set weighted [lsort -real -index 0 $weighted]
+set total [tcl::mathop::+ {*}[lmap pair $weighted {lindex $pair 1}]]
+set count 0
+foreach pair $weighted {
+    incr count [lindex $pair 1]
+    set target [lindex $pair 0]
+    if {$count >= $total * $::env(CTS_BALANCE_PERCENTILE) / 100.0} {
+        break
+    }
+}
+puts [format "Balance target %.1f ps at the slow corner, the %s%% point of %d units" $target $::env(CTS_BALANCE_PERCENTILE) [dict size $units]]
+
+# Aim a group gate's registers earlier than the target by CTS_GATE_EARLY_PS
+# where the setup slack into them allows it
+# Gated registers fed straight from ungated ones needed thousands of hold
+# buffers when clocked a few ps after them.
+set unit_targets [dict create]
+dict for {name unit} $units {
+    lassign $unit inst term names
+    set early 0
+    if {$term eq "CLK"} {
+        set slack ""
+        foreach register $names {
+            set pin [get_pins -quiet $register/D]
+            if {[llength $pin]} {
+                set pin_slack [get_property $pin slack_max]
+                if {$pin_slack ne "" && ($slack eq "" || $pin_slack < $slack)} {
+                    set slack $pin_slack
+                }
+            }
+        }
+        if {$slack ne "" && $slack > $::env(CTS_GATE_EARLY_PS) + $::env(CTS_GATE_SETUP_KEEP_PS)} {
+            set early $::env(CTS_GATE_EARLY_PS)
+        }
+    }
+    dict set unit_targets $name [expr {$target - $early}]
+}
+
+# Give each gate root the delay that the gate of its cluster needing the least lacks
+set step $::env(CTS_DELAY_STEP_PS)
 foreach root $gate_roots {
-    set offsets [lmap gate_name [dict get $root_gates $root] {dict get $initial_offsets $gate_name}]
-    set latest [tcl::mathfunc::max {*}$offsets]
-    set delays [expr {$latest < 0 ? int(-$latest / $step + 0.5) : 0}]
-    puts [format "Gates under %s: latest %.1f ps from the ungated registers; %d delay buffers before it" $root $latest $delays]
+    set needs [lmap gate_name [dict get $root_gates $root] {
+        expr {[dict get $unit_targets $gate_name] - [mean_of [lindex [dict get $units $gate_name] 2]]}
+    }]
+    set least [tcl::mathfunc::min {*}$needs]
+    set delays [expr {$least > 0 ? int($least / $step + 0.5) : 0}]
+    puts [format "Gates under %s: %.1f ps short of their targets at least; %d delay buffers before it" $root $least $delays]
     delay_clock_pin [$block findInst $root] A $delays clkbuf_delay_$root
 }
-assign_added_cells
-legalize_domains
-detailed_placement
-estimate_parasitics -placement
+legalize_clock_buffers
+
+# Give each unit the delay buffers that it still lacks
+sink_latencies
+set unit_delays [dict create]
+set initial_arrivals [dict create]
+dict for {name unit} $units {
+    lassign $unit inst term names
+    set arrival [mean_of $names]
+    dict set initial_arrivals $name $arrival
+    set need [expr {[dict get $unit_targets $name] - $arrival}]
+    set delays [expr {$need > 0 ? int($need / $step + 0.5) : 0}]
+    dict set unit_delays $name $delays
+    regsub -all {[^A-Za-z0-9_]} $name _ suffix
+    delay_clock_pin $inst $term $delays clkbuf_delay_$suffix
+}
+puts "Delay buffers before the units: [tcl::mathop::+ {*}[dict values $unit_delays]]"
+legalize_clock_buffers
+
+# Gates of the AHB clock: bring each up to the ungated registers of its clock
 set gate_delays [dict create]
 dict for {gate_name offset} [gate_offsets] {
+    if {[dict exists $units $gate_name]} {
+        dict set gate_delays $gate_name [dict get $unit_delays $gate_name]
+        continue
+    }
     set delays [expr {$offset < 0 ? int(-$offset / $step + 0.5) : 0}]
     dict set gate_delays $gate_name $delays
     regsub -all {[^A-Za-z0-9_]} $gate_name _ suffix
     delay_clock_pin [$block findInst $gate_name] CLK $delays clkbuf_delay_$suffix
 }
-assign_added_cells
-legalize_domains
-detailed_placement
-estimate_parasitics -placement
+legalize_clock_buffers
+
+# Give each SRAM a leaf buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest register leaf, behind that leaf's delay
+# buffers, so that it is clocked with the leaf
+set file [open $reports/cts_sram_clocks.txt w]
+set count 0
+foreach pair $sram_roots {
+    lassign $pair inst root_name
+    set pin [$inst findITerm clk]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach net [leaf_nets [$block findNet $root_name]] {
+        set driver [[driver_of $net] getInst]
+        lassign [$driver getLocation] x y
+        set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $driver]
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of $root_name for [$inst getName]"
+    }
+    lassign $best d leaf
+    set parent [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$count"]
+    set clock_net [odb::dbNet_create $block "clknet_sram_$count"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts $file [format "%s: %s %s on %s (root %s), beside leaf %s %.1f um away" [$inst getName] \
+        [[$leaf getMaster] getName] [$buffer getName] [$parent getName] $root_name [$leaf getName] [expr {$d / double($dbu)}]]
+    incr count
+}
+close $file
+legalize_clock_buffers
+
+# Report each leaf of the ungated trees: registers, place, delay buffers and arrival
+sink_latencies
+set file [open $reports/cts_leaves.txt w]
+puts $file [format "%-22s %9s %8s %8s %6s %9s %9s" leaf registers "x um" "y um" delays "tree ps" "final ps"]
+dict for {name unit} $units {
+    lassign $unit inst term names
+    if {$term ne "A"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    puts $file [format "%-22s %9d %8.1f %8.1f %6d %9.1f %9.1f" $name [llength $names] [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [dict get $unit_delays $name] [dict get $initial_arrivals $name] [mean_of $names]]
+}
+puts $file [format "Arrivals are the mean clock arrival of a leaf's registers at the slow corner, before its delay buffers (tree) and after them (final); target %.1f ps" $target]
+close $file
 
 # Report each group gate: its registers, place, delay buffers and offset
 # A register's gate level counts the gates on its clock path from the port.
@@ -597,62 +717,6 @@ if {[tcl::mathfunc::max {*}[dict keys $level_count]] > 1} {
     error "a register sits behind more than one clock gate"
 }
 
-# Strengthen the branch buffer above each late leaf of the builder's trees
-# With most registers behind group gates, the ungated ones are sparse, and a
-# leaf far from its branch point clocked a retire port register of the trace
-# domain 58.8 ps after the mean arrival, past the 55.55 ps port skew limit.
-# Its branch buffer drove 16 leaves over 70 fF with 73 ps of slew. Moving
-# the leaf a level up instead loaded that level and made the SRAM leaves
-# 20 ps later. A leaf whose registers arrive more than CTS_LATE_LIMIT_PS
-# after the mean at the slow corner gets its branch buffer swapped to the
-# strongest clock buffer.
-proc register_mean {} {
-    set times [dict values $::sink_delays]
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-sink_latencies
-set mean [register_mean]
-set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_$::env(CLOCK_TAG)]
-set strengthened {}
-foreach root {clkbuf_port_core_clk_out clkbuf_gate_trace_clock_out} {
-    foreach net [leaf_nets [$block findNet $root]] {
-        set latest ""
-        foreach iterm [$net getITerms] {
-            set name [string map {\\ ""} [[$iterm getInst] getName]]
-            if {![$iterm isOutputSignal] && [dict exists $::sink_delays $name]} {
-                set time [dict get $::sink_delays $name]
-                if {$latest eq "" || $time > $latest} {
-                    set latest $time
-                }
-            }
-        }
-        if {$latest eq "" || $latest - $mean <= $::env(CTS_LATE_LIMIT_PS)} {
-            continue
-        }
-        set leaf [[driver_of $net] getInst]
-        set parent_driver [driver_of [[$leaf findITerm A] getNet]]
-        if {$parent_driver eq ""} {
-            continue
-        }
-        set branch [$parent_driver getInst]
-        if {[string match clkbuf_port_* [$branch getName]] || [$branch getName] eq "clkbuf_gate_trace_clock"
-            || [$branch getName] in $strengthened} {
-            continue
-        }
-        $branch setPlacementStatus PLACED
-        $branch swapMaster $strong
-        lappend strengthened [$branch getName]
-        puts [format "Leaf %s: registers up to %.1f ps after the mean %.1f ps; branch %s now %s" \
-            [$leaf getName] [expr {$latest - $mean}] $mean [$branch getName] [$strong getName]]
-    }
-}
-puts "Branch buffers strengthened above late leaves: [llength $strengthened]"
-if {[llength $strengthened]} {
-    detailed_placement
-    estimate_parasitics -placement
-}
-
 # Clock the FTQ head data registers later, by buffers on their leaf nets
 # They capture fetch_ready, whose input budget counts from the mean clock
 # arrival, and their outputs go to the fetch port, which has time to spare.
@@ -687,8 +751,11 @@ estimate_parasitics -placement
 # Take the last late buffer off each leaf whose registers arrive more than
 # CTS_LATE_LIMIT_PS after the mean clock arrival at any corner
 # Sign-off holds every register on a port path within 5% of the period of
-# that mean. Routing moved these registers by up to 5.5 ps against the tree's
-# estimate in run 13, so the limit stays about twice that below 55.55 ps.
+# that mean (55.55 ps), and the project's goal within 50 ps. Routing moved
+# these registers by up to 5.5 ps against the tree's estimate in run 13, so
+# the limit stays about twice that below the goal. The delay buffers come in
+# steps of about 22 ps, so a leaf can land up to half a step over the balance
+# target and still needs this.
 proc late_offsets {late_pins} {
     lassign [::clock_arrival::measure core_clk] name pins means
     set latency [dict create]
@@ -789,7 +856,7 @@ if {$setup_wns < -$::env(SETUP_STOP_PS) && $setup_tns < -100 * $::env(SETUP_STOP
 # Repair slew and load, the test controls included, then setup and hold at both corners
 set test_ports [get_ports {scan_enable test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 inputs_undriven
@@ -821,5 +888,12 @@ report_checks -path_delay min -group_path_count 5 -scenes fast -format full_cloc
     > $reports/cts_hold_paths.txt
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+set file [open $reports/cts_clocks.txt w]
+report_clock_figures $file "after the tree, placement estimate"
+close $file
+set file [open $reports/cts_hold_buffers.txt w]
+report_hold_buffers $file "after the tree"
+close $file
+puts [exec cat $reports/cts_clocks.txt]
 
 write_db $flow_dir/cts.odb

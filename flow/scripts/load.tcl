@@ -90,6 +90,112 @@ proc report_slack {file stage} {
                 [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
         }
     }
+    report_electrical $file
+}
+
+# Report the worst ratio to its limit of slew, capacitance and fanout
+proc report_electrical {file} {
+    set ratios {}
+    foreach kind {slew capacitance fanout} {
+        set limit [sta::max_${kind}_check_limit]
+        if {$limit >= 1e29} {
+            lappend ratios "$kind unlimited"
+        } else {
+            lappend ratios [format "%s %.3f" $kind [expr {1.0 - [sta::max_${kind}_check_slack_limit]}]]
+        }
+    }
+    puts $file "  worst of limit: [join $ratios {, }]"
+}
+
+# Report, at each corner, how far the clock arrives at the registers on
+# port paths from the mean arrival of its registers, and the worst slew at a
+# register's clock pin over the corners
+proc report_clock_figures {file stage} {
+    puts $file $stage
+    set port_registers [dict create]
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min_max -group_path_count 100000 \
+        -endpoint_path_count 1] {
+        dict set port_registers [get_full_name [[$path_end pin] instance]] 1
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay min_max -group_path_count 100000 \
+        -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        set start [lindex [[$path_end path] pins] 0]
+        if {![catch {get_full_name [$start instance]} name]} {
+            dict set port_registers $name 1
+        }
+    }
+    foreach clock {core_clk ahb_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set worst [dict create]
+        dict for {pin corners} $pins {
+            set register [get_full_name [$pin instance]]
+            if {![dict exists $port_registers $register]} {
+                continue
+            }
+            dict for {corner time} $corners {
+                set offset [expr {abs($time - [dict get $means $corner]) * 1e12}]
+                if {![dict exists $worst $corner] || $offset > [lindex [dict get $worst $corner] 0]} {
+                    dict set worst $corner [list $offset $register]
+                }
+            }
+        }
+        dict for {corner pair} $worst {
+            puts $file [format "  %-8s %-5s port registers up to %5.1f ps from the mean arrival, at %s" $clock $corner {*}$pair]
+        }
+    }
+    set worst 0.0
+    set at ""
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [expr {[[lindex [$pin vertices] 0] slew rise max] * 1e12}]
+        if {$slew > $worst} {
+            set worst $slew
+            set at [get_full_name $pin]
+        }
+    }
+    puts $file [format "  clock slew up to %.1f ps at %s" $worst $at]
+}
+
+# Report the hold buffers by the register group whose data pins they feed,
+# following chains of them to the registers
+proc report_hold_buffers {file stage} {
+    global block
+    set groups [dict create]
+    set total 0
+    set area 0
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} {
+            continue
+        }
+        incr total
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        set ends [dict create]
+        set queue [list [[$inst findITerm Y] getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                if {[string match hold* [$load getName]]} {
+                    lappend queue [[$load findITerm Y] getNet]
+                } else {
+                    regsub {\[.*|\$.*} [string map {\\ ""} [$load getName]] "" group
+                    dict set ends $group 1
+                }
+            }
+        }
+        foreach group [dict keys $ends] {
+            dict incr groups $group
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts $file [format "%s: %d hold buffers, %.1f um2" $stage $total [expr {$area / double($dbu * $dbu)}]]
+    foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $groups] {
+        puts $file [format "  %6d  %s" $count $group]
+    }
 }
 
 # Count the markers in a detailed router's report

@@ -104,6 +104,12 @@ report_checks -path_delay max -group_path_count 5 -scenes slow -format full_cloc
     > $reports/route_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -scenes fast -format full_clock_expanded -digits 1 \
     > $reports/route_hold_paths.txt
+set clocks [open $reports/route_clocks.txt w]
+report_clock_figures $clocks "detailed route, extracted"
+close $clocks
+set holds [open $reports/route_hold_buffers.txt w]
+report_hold_buffers $holds "after routing"
+close $holds
 
 # Record the figures
 set summary [open $reports/route_summary.txt w]
