@@ -60,6 +60,10 @@ PLACE_BINS       ?= 128
 TAP_DISTANCE     ?= 25
 SETUP_MARGIN_PS  ?= 0
 HOLD_MARGIN_PS   ?= 15
+# Margins of the slew and capacitance repairs at placement and after the
+# tree, in percent, as the routed wires come out longer than the estimate
+REPAIR_SLEW_MARGIN ?= 20
+REPAIR_CAP_MARGIN  ?= 20
 
 # Finishing: fill of every Vt in the design, since the filler placer needs a
 # filler of each implant that the rows hold (DPL-0050 without them), and no

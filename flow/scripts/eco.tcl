@@ -33,12 +33,12 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 set_propagated_clock [all_clocks]
 
 # Time the routed wires from their extracted parasitics
-# No wire moves in this stage, so the routing stage's extraction stays exact
+# No wire moves in this stage, so the extraction after the electrical repair stays exact
 # after the swaps.
 proc read_extracted {} {
     global flow_dir
     foreach corner {slow fast} {
-        read_spef -corner $corner $flow_dir/route.spef
+        read_spef -corner $corner $flow_dir/eco_electrical.spef
     }
     reread_constraints
 }

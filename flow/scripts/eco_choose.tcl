@@ -35,7 +35,7 @@ set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route.spef
+    read_spef -corner $corner $flow_dir/eco_electrical.spef
 }
 reread_constraints
 

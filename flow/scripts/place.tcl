@@ -22,6 +22,7 @@ proc report_timing_summary {label} {
     puts $line
     set file [open $reports/${stage}_timing_steps.txt a]
     puts $file $line
+    report_electrical $file
     close $file
 }
 file delete $reports/${stage}_timing_steps.txt
@@ -93,7 +94,7 @@ if {$stop_after_global} {
 
 # Repair slew, capacitance and fanout, the test controls included
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 set_case_analysis 0 $test_ports
 assign_added_cells
 legalize_domains
@@ -115,7 +116,7 @@ inputs_driven
 
 # Clear the slews that sizing and legalization left over the limit
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 set_case_analysis 0 $test_ports
 assign_added_cells
 legalize_domains
