@@ -101,6 +101,17 @@ to_ns = "steady_to_ns"
 figure = "power_mw"
 max = 77.5
 
+# Margin on the clock limits (port registers within 55.55 ps of the mean
+# arrival, clock pin slew at most 60 ps at TT), since routing moves the
+# registers' arrivals by a few ps from one run to the next
+[[goal]]
+figure = "port_skew_ns"
+max = 0.050
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 54
+
 # Scan ports in the functional modes, where scan_enable holds them off the
 # flops: half the core clock period each way, as in the SDC
 [[timing.port]]
