@@ -119,6 +119,185 @@ proc hilbert_order {insts} {
     return $ordered
 }
 
+# Shorten a path by turning every stretch whose turn saves wire (2-opt)
+proc shorten_path {insts} {
+    set count [llength $insts]
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [center $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set i -1} {$i < $count - 2} {incr i} {
+            set b [expr {$i + 1}]
+            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+                set d [expr {$j + 1}]
+                set gain 0
+                if {$i >= 0} {
+                    set gain [expr {abs([lindex $xs $i] - [lindex $xs $b]) + abs([lindex $ys $i] - [lindex $ys $b]) \
+                        - abs([lindex $xs $i] - [lindex $xs $j]) - abs([lindex $ys $i] - [lindex $ys $j])}]
+                }
+                if {$d < $count} {
+                    incr gain [expr {abs([lindex $xs $j] - [lindex $xs $d]) + abs([lindex $ys $j] - [lindex $ys $d]) \
+                        - abs([lindex $xs $b] - [lindex $xs $d]) - abs([lindex $ys $b] - [lindex $ys $d])}]
+                }
+                if {$gain > 0} {
+                    set xs [lreplace $xs $b $j {*}[lreverse [lrange $xs $b $j]]]
+                    set ys [lreplace $ys $b $j {*}[lreverse [lrange $ys $b $j]]]
+                    set insts [lreplace $insts $b $j {*}[lreverse [lrange $insts $b $j]]]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return $insts
+}
+
+# Cost a hop between two flops at two points by its wire, adding 1 m where
+# it is over 20 um and either flop may not end a chain
+proc hop_cost {source target from to} {
+    set hop [distance $from $to]
+    if {$hop > 20 * $::dbu && (![can_end $source] || ![can_end $target])} {
+        incr hop [expr {1000000 * $::dbu}]
+    }
+    return $hop
+}
+
+# Only an ungated flop that may not end a chain is moved off a long hop
+proc movable {inst} {
+    global group_gate
+    return [expr {$group_gate([$inst getName]) eq "" && ![can_end $inst]}]
+}
+
+# Keep the flops of each register group gate together in an ordered list
+# The tree gives every group gate leaves of its own, which reach their flops
+# up to 20 ps apart from the next gate's. Flops of interleaved groups (the
+# FTQ entries, the fill queue entries) alternated gates along the curve, and
+# each short hop between them needed a hold buffer on its scan input. The
+# ungated flops keep their order, and each group, shortened, goes in either
+# way round where it costs the least.
+proc group_order {ordered} {
+    global group_gate
+    set sequence {}
+    set members [dict create]
+    foreach inst $ordered {
+        set gate $group_gate([$inst getName])
+        if {$gate eq ""} {
+            lappend sequence [list $inst]
+        } else {
+            dict lappend members $gate $inst
+        }
+    }
+    set heads [lmap item $sequence {center [lindex $item 0]}]
+    set tails $heads
+
+    # Insert the groups
+    foreach gate [dict keys $members] {
+        set group [shorten_path [dict get $members $gate]]
+        set first [center [lindex $group 0]]
+        set last [center [lindex $group end]]
+        set best ""
+        for {set i 0} {$i <= [llength $sequence]} {incr i} {
+            foreach turn {0 1} {
+                set path [expr {$turn ? [lreverse $group] : $group}]
+                lassign [expr {$turn ? [list $last $first] : [list $first $last]}] head tail
+                set cost 0
+                if {$i > 0} {
+                    set before [lindex $sequence $i-1 end]
+                    incr cost [hop_cost $before [lindex $path 0] [lindex $tails $i-1] $head]
+                }
+                if {$i < [llength $sequence]} {
+                    set after [lindex $sequence $i 0]
+                    incr cost [hop_cost [lindex $path end] $after $tail [lindex $heads $i]]
+                    if {$i > 0} {
+                        incr cost [expr {-[hop_cost $before $after [lindex $tails $i-1] [lindex $heads $i]]}]
+                    }
+                }
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $i $turn]
+                }
+            }
+        }
+        lassign $best cost i turn
+        if {$turn} {
+            set group [lreverse $group]
+            lassign [list $last $first] first last
+        }
+        set sequence [linsert $sequence $i $group]
+        set heads [linsert $heads $i $first]
+        set tails [linsert $tails $i $last]
+    }
+    set ordered [concat {*}$sequence]
+
+    # Move each run of ungated flops that may not end a chain and meets a
+    # long hop, left where the groups were taken out, to the place inside the
+    # list where it costs the least
+    # The list can still be turned, so a hop counts as starting on either of
+    # its flops. Splitting a group counts as 100 um of wire, so that a run
+    # goes into a group only where no other place is near.
+    set limit [expr {20 * $::dbu}]
+    set split [expr {100 * $::dbu}]
+    set tried {}
+    while {1} {
+        set points [lmap inst $ordered {center $inst}]
+        set found -1
+        for {set k 0} {$k < [llength $ordered] - 1 && $found < 0} {incr k} {
+            if {[distance [lindex $points $k] [lindex $points $k+1]] <= $limit} {
+                continue
+            }
+            foreach index [list $k [expr {$k + 1}]] {
+                set inst [lindex $ordered $index]
+                if {[movable $inst] && $inst ni $tried} {
+                    set found $index
+                    break
+                }
+            }
+        }
+        if {$found < 0} {
+            break
+        }
+        set first $found
+        while {$first > 0 && [movable [lindex $ordered $first-1]]} {
+            incr first -1
+        }
+        set last $found
+        while {$last < [llength $ordered] - 1 && [movable [lindex $ordered $last+1]]} {
+            incr last
+        }
+        set run [lrange $ordered $first $last]
+        lappend tried {*}$run
+        set ordered [lreplace $ordered $first $last]
+        set points [lreplace $points $first $last]
+        set best ""
+        for {set i 1} {$i < [llength $ordered]} {incr i} {
+            set before [lindex $ordered $i-1]
+            set after [lindex $ordered $i]
+            foreach path [list $run [lreverse $run]] {
+                set cost [expr {[hop_cost $before [lindex $path 0] [lindex $points $i-1] [center [lindex $path 0]]] + \
+                    [hop_cost [lindex $path end] $after [center [lindex $path end]] [lindex $points $i]] - \
+                    [hop_cost $before $after [lindex $points $i-1] [lindex $points $i]]}]
+                set gate $group_gate([$after getName])
+                if {$gate ne "" && $gate eq $group_gate([$before getName])} {
+                    incr cost $split
+                }
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $i $path]
+                }
+            }
+        }
+        if {$best eq ""} {
+            set best [list 0 $first $run]
+        }
+        lassign $best cost i path
+        set ordered [linsert $ordered $i {*}$path]
+    }
+    return $ordered
+}
+
 set die [$block getDieArea]
 set die_x0 [$die xMin]
 set die_y0 [$die yMin]
@@ -157,6 +336,9 @@ foreach inst [$block getInsts] {
     if {$gate ne ""} {
         dict incr gate_flops $gate
     }
+
+    # Note the flop's register group gate, none behind the trace domain's gate, whose flops share the ungated leaves
+    set group_gate($name) [expr {[string match $trace_prefix* $name] && ![string match $trace_prefix* $gate] ? "" : $gate}]
     if {[string match $trace_prefix* $name]} {
         if {$port ne "core_clk" || $gate eq ""} {
             error "trace flop $name is not on the gated core clock ($port)"
@@ -232,12 +414,13 @@ set end_slack [expr {$::env(CLOCK_PERIOD_PS) / 4.0}]
 estimate_parasitics -placement
 
 proc can_end {inst} {
-    global first_stages loop_registers end_slack
+    global first_stages loop_registers end_slack end_allowed
     set name [$inst getName]
-    if {$name in $first_stages || [regexp $loop_registers $name]} {
-        return 0
+    if {![info exists end_allowed($name)]} {
+        set end_allowed($name) [expr {$name ni $first_stages && ![regexp $loop_registers $name] && \
+            [get_property [get_pins $name/QN] slack_max] >= $end_slack}]
     }
-    return [expr {[get_property [get_pins $name/QN] slack_max] >= $end_slack}]
+    return $end_allowed($name)
 }
 
 set loop_count 0
@@ -266,16 +449,17 @@ proc cut_runs {items lengths} {
     return $runs
 }
 
-# Plan the always-on chains: core_clk flops along the curve, then the AHB
-# flops at the end of the chain whose core part ends nearest to them
+# Plan the always-on chains: core_clk flops along the curve, each register
+# group together, then the AHB flops at the end of the chain whose core part
+# ends nearest to them
 set aon_total [expr {[llength $flops(core)] + [llength $flops(ahb)]}]
 set aon_lengths [chain_lengths $aon_total $aon_chains]
 set ahb_count [llength $flops(ahb)]
 if {$ahb_count > [lindex $aon_lengths end]} {
     error "$ahb_count ahb_clk flops do not fit at the end of one always-on chain"
 }
-set core_order [hilbert_order $flops(core)]
-set ahb_order [hilbert_order $flops(ahb)]
+set core_order [group_order [hilbert_order $flops(core)]]
+set ahb_order [group_order [hilbert_order $flops(ahb)]]
 
 set best_cost ""
 for {set k 0} {$k < $aon_chains} {incr k} {
@@ -344,14 +528,33 @@ proc sweep_order {insts east} {
 }
 
 proc loop_runs {insts lengths} {
-    set by_height [lmap inst $insts {list [lindex [center $inst] 1] $inst}]
-    set ordered [lmap entry [lsort -integer -decreasing -index 0 $by_height] {lindex $entry 1}]
+    global group_gate
+    set heights [dict create]
+    foreach inst $insts {
+        set gate $group_gate([$inst getName])
+        if {$gate ne ""} {
+            dict lappend heights $gate [lindex [center $inst] 1]
+        }
+    }
+
+    # Band a group at the height of its middle flop, so that one band takes it whole
+    set middles [dict map {gate values} $heights {
+        lindex [lsort -integer $values] [expr {[llength $values] / 2}]
+    }]
+    set by_height {}
+    foreach inst $insts {
+        set height [lindex [center $inst] 1]
+        set gate $group_gate([$inst getName])
+        set band_height [expr {$gate eq "" ? $height : [dict get $middles $gate]}]
+        lappend by_height [list $band_height $height $inst]
+    }
+    set ordered [lmap entry [lsort -integer -decreasing -index 0 [lsort -integer -decreasing -index 1 $by_height]] {lindex $entry 2}]
     set runs {}
     foreach band [cut_runs $ordered $lengths] {
         set half [expr {[llength $band] / 2}]
         set out [sweep_order [lrange $band 0 [expr {$half - 1}]] 1]
         set back [sweep_order [lrange $band $half end] 0]
-        lappend runs [concat $out $back]
+        lappend runs [group_order [concat $out $back]]
     }
     return $runs
 }
@@ -473,6 +676,12 @@ proc guard_hops {path label} {
         for {set j [expr {$k - 1}]} {$j >= 0 && $k - $j <= 32} {incr j -1} {
             set flop [lindex $path $j]
             if {[lindex [clock_source [$flop findITerm CLK]] 0] ne $clock} {
+                break
+            }
+
+            # Stop where a hop inside the turned run would start on a flop that may not end a chain
+            set inner [lindex $path [expr {$j + 1}]]
+            if {[distance [center $inner] [center $flop]] > $limit && ![can_end $inner]} {
                 break
             }
             if {![can_end $flop]} {
