@@ -112,8 +112,36 @@ proc keep_routed {file reason} {
     puts [exec cat $reports/eco_electrical_repair.txt]
     exit
 }
-if {[catch {route_in_detail eco_electrical} result]} {
-    keep_routed $file "detailed routing after the repair stopped: $result"
+# Take the wires off the net of a pin that the router found without an
+# access point, which it reports only in the log, and route again
+proc stopped_pin_net {} {
+    global flow_dir block
+    set log $flow_dir/logs/eco_electrical.log
+    if {![file exists $log]} {
+        return ""
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins]} {
+        return ""
+    }
+    set name [lindex $pins end]
+    regexp {^(.*)/([^/]+)$} $name -> inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+        return ""
+    }
+    return [[$inst findITerm $term] getNet]
+}
+set attempts 0
+while {[catch {route_in_detail eco_electrical} result]} {
+    set net [stopped_pin_net]
+    if {[incr attempts] > 1 || $net eq "" || $net eq "NULL" || [$net getWire] eq "NULL"} {
+        keep_routed $file "detailed routing after the repair stopped: $result"
+    }
+    puts $file "detailed routing stopped on a pin of [$net getName] without an access point; its wires taken off"
+    odb::dbWire_destroy [$net getWire]
 }
 lassign $result markers unrouted
 if {$markers > 0 || $unrouted} {

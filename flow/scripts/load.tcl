@@ -155,8 +155,8 @@ proc report_clock_figures {file stage} {
     puts $file [format "  clock slew up to %.1f ps at %s" $worst $at]
 }
 
-# Report the hold buffers by the register group whose data pins they feed,
-# following chains of them to the registers
+# Report the hold buffers by the register group and pin (D, or SI of the
+# scan chains) that they feed, following chains of them to the registers
 proc report_hold_buffers {file stage} {
     global block
     set groups [dict create]
@@ -183,7 +183,7 @@ proc report_hold_buffers {file stage} {
                     lappend queue [[$load findITerm Y] getNet]
                 } else {
                     regsub {\[.*|\$.*} [string map {\\ ""} [$load getName]] "" group
-                    dict set ends $group 1
+                    dict set ends "$group [[$iterm getMTerm] getName]" 1
                 }
             }
         }
