@@ -608,15 +608,27 @@ dict for {gate_name offset} [gate_offsets] {
 }
 legalize_clock_buffers
 
-# Give each SRAM a leaf buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest register leaf, behind that leaf's delay
-# buffers, so that it is clocked with the leaf
-set file [open $reports/cts_sram_clocks.txt w]
-set count 0
+# Give the SRAMs branches of their own beside the register branches: each
+# SRAM gets a leaf buffer at its clock pin, on a branch buffer at the middle
+# of the SRAMs whose nearest register leaf hangs from the same net, fed from
+# that net
+# The SRAMs then sit at leaf depth, as the registers do. Their leaves hung
+# straight on the nearest leaf's branch in run 19 put five trace banks on
+# one branch net, whose leaves came 30 ps later.
+proc branch_input {leaf} {
+    set net [[$leaf findITerm A] getNet]
+    set driver [[driver_of $net] getInst]
+    while {[string match clkbuf_delay_* [$driver getName]]} {
+        set net [[$driver findITerm A] getNet]
+        set driver [[driver_of $net] getInst]
+    }
+    return [[$driver findITerm A] getNet]
+}
+
+set sram_groups [dict create]
 foreach pair $sram_roots {
     lassign $pair inst root_name
-    set pin [$inst findITerm clk]
-    set pin_box [$pin getBBox]
+    set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
@@ -631,19 +643,36 @@ foreach pair $sram_roots {
     if {$best eq ""} {
         error "no leaf of $root_name for [$inst getName]"
     }
-    lassign $best d leaf
-    set parent [[$leaf findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$count"]
-    set clock_net [odb::dbNet_create $block "clknet_sram_$count"]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $clock_net
-    $pin connect $clock_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts $file [format "%s: %s %s on %s (root %s), beside leaf %s %.1f um away" [$inst getName] \
-        [[$leaf getMaster] getName] [$buffer getName] [$parent getName] $root_name [$leaf getName] [expr {$d / double($dbu)}]]
-    incr count
+    dict lappend sram_groups [[branch_input [lindex $best 1]] getName] [list $inst $pin_x $pin_y [lindex $best 1]]
+}
+set file [open $reports/cts_sram_clocks.txt w]
+set count 0
+set group_index 0
+dict for {net_name srams} $sram_groups {
+    set xs [lmap sram $srams {lindex $sram 1}]
+    set ys [lmap sram $srams {lindex $sram 2}]
+    set branch [odb::dbInst_create $block $branch_master clkbuf_sram_branch_$group_index]
+    set branch_net [odb::dbNet_create $block clknet_sram_branch_$group_index]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect [$block findNet $net_name]
+    [$branch findITerm Y] connect $branch_net
+    $branch setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $branch setPlacementStatus PLACED
+    foreach sram $srams {
+        lassign $sram inst pin_x pin_y leaf
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$count]
+        set clock_net [odb::dbNet_create $block clknet_sram_$count]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $branch_net
+        [$buffer findITerm Y] connect $clock_net
+        [$inst findITerm clk] connect $clock_net
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        puts $file [format "%s: %s %s on %s from %s, nearest register leaf %s" [$inst getName] \
+            [$leaf_master getName] [$buffer getName] [$branch getName] $net_name [$leaf getName]]
+        incr count
+    }
+    incr group_index
 }
 close $file
 legalize_clock_buffers
