@@ -88,6 +88,13 @@ Read the Liberty models with the following in mind.
   the SRAMs), so apply your chip's derates to the model as to any cell.
 * The output loads of the constraints are left out when the model is written,
   so that the model's load tables alone carry the load that you connect.
+  The installed ``write_timing_model`` extends an output's delay from the
+  unloaded port by the output driver's table alone and leaves out the
+  output wire into the load, which made the models of run 18 read the fetch
+  outputs up to 5.2 ps early. The flow therefore shifts each clock-to-output
+  table to the block's own arrival and slew at the constraints' 10 fF plus
+  the pin capacitance, and reports every shift beside the model. At other
+  loads the tables follow the driver's own slope.
 * Each output has one clock-to-output arc, from its longest path. The
   installed ``write_timing_model`` writes no separate minimum arc, so the
   model's output hold times are optimistic wherever an output's shortest path
@@ -255,10 +262,13 @@ subtree behind one clock gate on the domain boundary. Beside it, 45 register
 groups have clock gates of their own (Next-fetch predictor specification,
 section Clock gating), 29 on ``core_clk`` in the always-on domain, 14 on the
 ungated ``core_clk`` inside the trace domain and 2 on ``ahb_clk``. No register sits behind more than one
-gate. Each group gate stands at the centre of its registers, drives a buffer
-at its pin and one level of leaf buffers, and is fed from the north pin by a
-root buffer for each cluster of gates, with delay buffers that bring its
-registers level with the ungated ones. ``ahb_clk`` runs at
+gate. The flow builds the core clock's trees itself: ungated registers hang
+on leaf buffers at the middle of clusters of at most 20 registers within
+50 um, under branch buffers at clusters of leaves, and each group gate
+stands at the centre of its registers, drives a buffer at its pin and one
+level of leaf buffers, and is fed from the north pin through a tree of the
+same kind. Delay buffers bring every leaf and every gate to one target
+arrival, the gates 11 ps earlier where setup allows. ``ahb_clk`` runs at
 450 MHz (2.222 ns), is asynchronous to ``core_clk`` and clocks only the AHB
 bridge. Every path between the two clocks is bounded to one core period.
 
@@ -266,7 +276,7 @@ Balance the fetch unit's and the decode unit's port registers against the mean
 clock arrival at the block's registers, because every port budget counts from
 it. Any difference between that arrival and the arrival at your registers comes
 out of the port budgets. The FTQ head registers, which capture ``fetch_ready``
-and drive the fetch port, are clocked late on purpose, at most 45 ps after the
+and drive the fetch port, are clocked late on purpose, at most 40 ps after the
 mean at the tree stage.
 
 =============================================  ==========  ===========

@@ -560,7 +560,11 @@ Test
 ^^^^
 
 Every flop is a scan flop (ASAP7 ``SDFH``), stitched after placement by
-location. Chains never leave their power domain: eight always-on chains,
+location, with the flops behind one group gate consecutive in their chain,
+so that a shift path seldom joins two gates' leaves. No chain ends on a
+next-fetch loop register, on a flop with less than a quarter period of setup
+slack or on a synchronizer's first stage, and each ends on an allowed flop
+near its scan-out port. Chains never leave their power domain: eight always-on chains,
 with a lockup latch where a chain passes from one clock to the other, and
 four trace-domain chains. Each domain's chains are equal to within one flop,
 so the always-on chains shift while the trace domain is off. The trace scan
@@ -642,27 +646,41 @@ take a cell on a path that misses setup to its SLVT twin, which has the
 same layout. The clock port and the trace clock gate each drive a
 BUFx12 placed at their pins, and the gate is fed by a buffer of its own
 from the port, so that the gated branch starts one level below the root.
-The SRAM clock pins are taken off the tree while it is built, because the
-tree builder would give the macros a tree of their own, clocked well before
-the registers; each then gets a leaf buffer fed from the nearest register
-leaf's parent. Delay buffers at the earlier root balance the gated branch
-against the always-on tree. The latency of a sink is the mean of its early
+
+The flow builds the core clock's trees itself, level by level. Ungated
+registers hang on BUFx8 leaves, each at the middle of a cluster of at most
+20 registers within 50 um, and the leaves hang on BUFx12 branches at
+clusters of at most six within twice that span, up to a root that drives at
+most six. A cluster is halved at the middle of the wider side of its box
+until it fits. Every leaf then sits near its registers and near the centre
+of the leaves that share its branch, at the same depth as every other leaf.
+The SRAM clock pins are taken off while the trees are built, and each then
+gets a leaf buffer of its own, fed from the net that feeds the nearest
+register leaf, behind that leaf's delay buffers. Only the ``ahb_clk`` tree is
+left to the tree builder. The latency of a sink is the mean of its early
 and late arrivals, as sign-off takes it; the late arrival carries the 5%
 derate on top.
 
-Each group gate is placed at the centre of its registers and drives a tree
-of its own below it, so the gate takes the place of the upper leaf levels.
-The always-on group gates and the trace-domain group gates are fed from the
-port by a root buffer each, whose trees reach the gates. Delay buffers in
-front of those roots bring the latest gate's registers level with the
-ungated always-on registers, and delay buffers in front of each gate then
-bring its registers to within half a buffer delay of them. The AHB gates
-hang from the ``ahb_clk`` tree and take delay buffers of their own alike.
-The tree stage reports every gate with its registers, place, delay buffers
-and offset, and the gate levels of every register, and stops when a
-register sits behind two gates.
+Each group gate is placed at the centre of its registers, drives a BUFx12
+at its pin and one level of BUFx8 leaves, and is fed from the port through a
+tree of the same kind, whose lowest level drives clusters of at most six
+gates. Every leaf of the ungated trees and every gate of ``core_clk`` is
+then brought by delay buffers to one target arrival at the slow corner, the
+75th percentile of their arrivals weighted by registers. The delay buffers
+in front of a cluster of gates take what its gate that needs least lacks,
+and each leaf and gate then takes what it still lacks, in steps of about
+22 ps. A gate's registers aim 11 ps earlier than the target where the setup
+slack into them is over 41 ps. The AHB gates hang from the ``ahb_clk`` tree
+and take delay buffers of their own, up to the ungated AHB registers. The
+tree stage reports every leaf and every gate with its registers, place,
+delay buffers and arrival, the gate levels of every register, the port
+registers' offsets from the mean arrival and the worst clock pin slew, and
+stops when a register sits behind two gates.
 
 The FTQ head data registers hang two more SLVT buffers below their leaves,
 about 40 ps later than their neighbours. They capture ``fetch_ready``,
 whose input budget counts from the mean clock arrival at the registers,
-and they drive the fetch port, whose output budget leaves them time.
+and they drive the fetch port, whose output budget leaves them time. A
+leaf whose late registers arrive more than 40 ps after the mean at either
+corner loses one of its late buffers, so that the port registers stay within
+the sign-off goal of 50 ps once routed.
