@@ -106,9 +106,8 @@ held at isolate. Each mode's model is written in a session of its own.
 
 The model check times the func_on models against the routed block, port by
 port at both corners, both sides without the derates and without the input
-driving cells. In run 14 every input's setup and hold arc equalled the
-block's at both corners, and every output's setup slack was within 2.4 ps of
-the block's, slightly optimistic on the model, at both corners.
+driving cells. In run 21 every input's setup and hold arc and every
+output's setup slack equalled the block's at both corners (0.0 ps).
 
 Outline and pins
 ----------------
@@ -202,17 +201,17 @@ and chip grid get what the block leaves of the 3%.
 ==========  ============  ======  ==============  ========================
 Rail        Drop at peak  mV      At 1.25 x peak  Left for package and chip
 ==========  ============  ======  ==============  ========================
-VSS         2.16%         15.1    2.70%           0.30% (2.1 mV)
-VDD         1.03%         7.2     1.28%           1.72% (12.0 mV)
-VDD_TRACE   1.01%         7.1     1.27%           1.73% (12.1 mV)
+VSS         2.32%         16.2    2.90%           0.10% (0.7 mV)
+VDD         1.16%         8.2     1.46%           1.54% (10.8 mV)
+VDD_TRACE   0.85%         6.0     1.06%           1.94% (13.5 mV)
 ==========  ============  ======  ==============  ========================
 
-The drops are from run 18, on the peak workload (``test=workload``, 74.1 mW
-at the typical corner in func_on). The worst VSS and VDD points are an SRAM
-clock buffer between the fallback banks at (28.40, 131.76) and (28.40,
-131.49), and the worst VDD_TRACE point is a clock buffer of the trace-domain
-group gates' tree at (183.33, 85.05). The trace region is smaller than in
-release 1.0, because it is sized from the trace domain's cell area, and VSS
+The drops are from run 21, on the peak workload (``test=workload``, 74.9 mW
+at the typical corner in func_on). The worst VSS point is a delay buffer of
+the trace domain's tree at (155.95, 123.12), the worst VDD point an SRAM
+clock buffer between the fallback banks at (28.40, 131.49), and the worst
+VDD_TRACE point a trace bank at (250.60, 44.28). The trace region is
+smaller than in release 1.0, because it is sized from the trace domain's cell area, and VSS
 lost six strap points at y = 106 um with it. VSS leaves the least to the chip.
 Since the SRAMs have no power model, all three drops are estimates.
 
@@ -282,35 +281,34 @@ mean at the tree stage.
 =============================================  ==========  ===========
 Figure (``core_clk`` unless named)             Slow        Fast
 =============================================  ==========  ===========
-worst sink insertion delay, SRAM clock pins    331.6 ps    237.4 ps,
+worst sink insertion delay, SRAM clock pins    290.4 ps    197.3 ps,
 included, mean of early and late                           tree stage
-late arrival at that sink                      358.3 ps    \-
-earliest sink                                  237.5 ps    \-
-mean over all 5,831 sinks                      268.0 ps    \-
-always-on registers, min, mean and max         237.5,      \-
-                                               265.9 and
-                                               307.7 ps
-trace registers, min, mean and max             249.6,      \-
-                                               270.8 and
-                                               331.6 ps
-SRAM clock pins, min, mean and max             271.3,      \-
-                                               310.9 and
-                                               325.2 ps
-mean arrival at the port registers, the        267.9 ps    166.7 ps
+late arrival at that sink                      311.2 ps    \-
+earliest sink                                  209.2 ps    \-
+mean over all 5,831 sinks                      235.2 ps    \-
+always-on registers, min, mean and max         209.2,      \-
+                                               233.1 and
+                                               281.7 ps
+trace registers, min, mean and max             216.9,      \-
+                                               238.0 and
+                                               271.4 ps
+SRAM clock pins, min, mean and max             215.8,      \-
+                                               267.3 and
+                                               290.4 ps
+mean arrival at the port registers, the        235.2 ps    146.2 ps
 reference of the port budgets
-largest port register offset from that mean    55.5 ps     55.7 ps
-(at most 55.55 ps)                                         (a miss)
-``ahb_clk`` mean arrival at port registers     126.3 ps    77.2 ps
+largest port register offset from that mean    46.5 ps     30.6 ps
+(at most 55.55 ps, goal 50 ps)
+``ahb_clk`` mean arrival at port registers     126.7 ps    77.3 ps
 =============================================  ==========  ===========
 
-Every figure is from run 18. The sink figures come from the insertion-delay
+Every figure is from run 21. The sink figures come from the insertion-delay
 check on the extracted wires, which runs at the slow corner, where the limit
 is 350 ps, and which counts registers by power domain, gated or not. The fast
 corner's worst sink is the clock-tree stage's figure on estimated wires. The
 mean arrivals and the port register offsets are as sign-off measures them.
-The largest offset is at the retire port register
-``u_trace_domain/fill.builder.next_address1_q[37]``, 0.15 ps over the limit
-at the fast corner.
+The largest offset is at the FTQ head register ``u_ftq.head_history_q[21]``,
+which is clocked late on purpose.
 
 Estimates and open items
 ------------------------
@@ -324,26 +322,24 @@ estimate.
 ==========================  =========  ======  ======================================
 Figure                      Value      Run     Note
 ==========================  =========  ======  ======================================
-power, peak workload        74.1 mW    run 18  typical corner, func_on
-of which SRAMs              62.6 mW    run 18  estimate
-of which clock tree         2.4 mW     run 18
-of which registers          3.2 mW     run 18
-of which other logic        5.8 mW     run 18
-power, trace isolated       71.3 mW    run 18  bench run ``test=isolation``
-setup slack, SS             +12.7 ps   run 18  func_on and func_iso; shift met
-hold slack, FF              +7.0 ps    run 18  every mode
+power, peak workload        74.9 mW    run 21  typical corner, func_on
+of which SRAMs              62.6 mW    run 21  estimate
+of which clock tree         3.3 mW     run 21
+of which registers          3.3 mW     run 21
+of which other logic        5.6 mW     run 21
+power, trace isolated       72.1 mW    run 21  bench run ``test=isolation``
+setup slack, SS             +12.2 ps   run 21  func_on and func_iso; shift met
+hold slack, FF              +5.6 ps    run 21  every mode
 ==========================  =========  ======  ======================================
 
 The items below are known and open.
 
-* Hold margin at the fast corner is thin (+7.0 ps in run 18), and flat timing
-  at a top level is often a few ps worse. Hold is repaired with every data
-  input undriven, and the fast view session of run 18, which leaves the input
-  driving cells out, reads +9.5 ps, and +16.8 ps at the worst input
-  (``scan_trace_in[3]``).
-* The misses of run 18 listed in the README: port skew at the fast corner,
-  clock slew at the typical corner on 7 pins, one data pin over its
-  capacitance limit, and the model's fetch outputs up to 5.2 ps optimistic.
+* Hold margin at the fast corner is thin (+5.6 ps in run 21), and flat
+  timing at a top level is often a few ps worse. Hold is repaired with every
+  data input undriven.
+* The VSS drop at the peak is 2.32% of the supply in run 21, which leaves
+  0.10% of the 3% limit at 1.25 times the peak for the package and the chip
+  grid.
 * Timing, power and static drop of every path and rail that touches the SRAMs
   are estimates, for the reasons above.
 * The GDS holds the SRAMs as empty cells. Their layout must be merged at the

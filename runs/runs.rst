@@ -181,3 +181,30 @@ the figure.
      - 0
      - 0 router markers, no judged DRC marker
      - 31,724 cells at synthesis, 74.06 mW at peak
+   * - 19 first run of the flow's own clock trees
+     - a9d86c2
+     - sign-off, SIGNOFF FAIL (three stale pending rows, port skew goal in shift at 55.8 ps)
+     - +16.0 (SS)
+     - 0.0
+     - +4.7 (FF)
+     - 0
+     - 0 router markers, no judged DRC marker
+     - 31,724 cells at synthesis, 74.89 mW at peak
+   * - 20 scan chains by clock gate
+     - 3033627
+     - clock tree (stopped in routing)
+     - -9.3 (SS)
+     - -0.3
+     - +12.6 (FF)
+     - \-
+     - \-
+     - 1,611 hold buffers at the tree stage (4,547 in run 19)
+   * - 21 release run 1.2
+     - 54fbe1b
+     - sign-off, every mode and corner, SIGNOFF PASS
+     - +12.2 (SS)
+     - 0.0
+     - +5.6 (FF)
+     - 0
+     - 0 router markers, no judged DRC marker
+     - 31,724 cells at synthesis, 38,441 placed, 74.89 mW at peak

@@ -5,17 +5,17 @@ next_fetch_predictor,bench_redirect_latency_cycles,4
 next_fetch_predictor,bench_resume_cycles,278
 next_fetch_predictor,bench_steady_from_ns,2159.4
 next_fetch_predictor,bench_steady_to_ns,6605.6
-next_fetch_predictor,cell_area_um2,5696.83
+next_fetch_predictor,cell_area_um2,5385.81
 next_fetch_predictor,core_area_um2,33536.3
 next_fetch_predictor,die_area_um2,35232.7
 next_fetch_predictor,die_aspect,1.96452
 next_fetch_predictor,excepted_endpoints,2252
 next_fetch_predictor,exceptions,11
-next_fetch_predictor,hold_slack_ns,0.006979
+next_fetch_predictor,hold_slack_ns,0.005649
 next_fetch_predictor,max_delays_ns,11.111
 next_fetch_predictor,period_ns,1.111
-next_fetch_predictor,power_mw,74.0633
-next_fetch_predictor,setup_slack_ns,0.012684
+next_fetch_predictor,power_mw,74.8889
+next_fetch_predictor,setup_slack_ns,0.012179
 next_fetch_predictor,synth_cells,31724
 next_fetch_predictor,timed_endpoints,39116
-next_fetch_predictor,wire_length_um,427930
+next_fetch_predictor,wire_length_um,429601

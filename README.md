@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Routed and filled database of run 18, release 1.1, supply meshes hidden](runs/final.png)
+![Routed and filled database of run 21, release 1.2, supply meshes hidden](runs/final.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -29,18 +29,40 @@ that calls for it in its commit message.
 
 ## Release status
 
-Release 1.1 is commit `c2f5428`, from run 18 (`runs/18_release_1_1.rst`):
+Release 1.2 is commit `54fbe1b`, from run 21 (`runs/21_release_1_2.rst`):
 one `RECORD=1 THREADS=10 make signoff` in a fresh clone of that commit with
-an empty build folder. It ended in **SIGNOFF FAIL** on three small misses, now each in `signoff/pending` with its figure: port skew at FF 55.70 ps against 55.55 ps, clock slew at TT 66.9 ps against 60 ps on 7 pins, and one data pin 0.4% over its capacitance limit. The same command, run again on that build from a checkout holding the pending list and run 18's `runs/signoff.csv`, gave **SIGNOFF OPEN** (27 passed; open: clocks, electrical), the record check included (22 of 22). Every own check but `check-model` passed and caught its planted fault, and every mutant proof held. Every figure below comes from run 18 unless it names another run.
+an empty build folder. It ended in **SIGNOFF PASS** (28 passed), every own
+check passed and caught its planted fault, and every mutant proof held. The
+only pending row is the floorplan check's utilization, which stays open
+because the outline is fixed at RTL freeze. Every figure below comes from
+run 21 unless it names another run.
 
-Release 1.1 adds register-level clock gating. 45 register groups, 4,284
-flops of the RTL, have clock gates of their own beside the trace domain's
-gate (`doc/specification.rst`, section Clock gating), and 5,056 (85.6%) of the
-5,908 flops now sit behind a gate (41.4% in release 1.0). Power at the peak
-workload is 74.06 mW against 80.3 mW in release 1.0 (goal at most
-77.5 mW), and 71.27 mW with the trace domain isolated (77.8 mW). Run 16
-(`runs/16_power_baseline.rst`) gives the power of release 1.0 by part and by
-register group, and run 18's record sets release 1.1 beside it.
+Release 1.2 closes release 1.1's misses at their causes. The flow now builds
+the core clock's trees itself, with leaves at clusters of registers, branches
+at clusters of leaves, one balance target for every leaf and gate, and SRAM
+branches of their own (`doc/specification.rst`, section Floorplan). Port
+skew is 46.5 ps at most (limit 55.55 ps, goal 50 ps), clock slew at TT
+42.5 ps (limit 60 ps, goal 54 ps) and the worst pin 95.6% of its capacitance
+limit. The placement and tree repairs keep 20% of slew and capacitance in
+hand, and the ECO stage repairs any pin still over its limit on the routed
+wires. The timing models' clock-to-output tables follow the block, since the
+installed model writer leaves out the output wire (`doc/integration.rst`).
+Scan chains keep a gate's flops together and end off the next-fetch loop,
+and with the SRAM branches that took the tree stage's hold buffers from
+4,547 (run 19) to 847 (run 21). The bench now tests an AHB reset that cuts off a register
+access, and catches mutant 107. Power at the peak is 74.89 mW (goal at most
+77.5 mW; 74.06 mW in release 1.1), 72.12 mW with the trace domain isolated.
+Runs 19 and 20 (`runs/19_first_run_of_1_2.rst`) were the trials on the way.
+
+Release 1.1 is commit `c2f5428`, from run 18 (`runs/18_release_1_1.rst`),
+which added register-level clock gating: 45 register groups, 4,284 flops of
+the RTL, have clock gates of their own beside the trace domain's gate, and
+85.6% of the 5,908 flops sit behind a gate (41.4% in release 1.0). It ended
+in SIGNOFF FAIL on three small misses (port skew at FF 55.70 ps, clock slew
+at TT 66.9 ps on 7 pins, one data pin 0.4% over its capacitance limit), and
+SIGNOFF OPEN with them pending. To rebuild it, check out `c2f5428` and run
+`make signoff`. Run 16 (`runs/16_power_baseline.rst`) gives the power of
+release 1.0 by part and by register group.
 
 Release 1.0 is commit `e4bf3a8`, signed off by run 14
 (`runs/14_release_run.rst`, SIGNOFF PASS). To rebuild it, check out
@@ -50,24 +72,22 @@ router's result, and with it the final setup slack, is not repeated exactly
 between machines at a fixed thread count (+11.5 ps at SS in run 15 against
 +13.6 ps in run 14), so a release's figures are those of its own run.
 
-Closed in release 1.1: register-level clock gating and its power (the open
-item of release 1.0), hold at every input with no driving cell at the fast
-corner (the views' fast session read -5.1 ps in run 14, +9.5 ps in
-run 18), and the threshold-voltage swap stage's third round when the second
-swapped nothing. Run 17, the first run of the gated design, failed sign-off
-on three causes that run 18 has fixed (`runs/17_first_gated_run.rst`).
-
 ### Open items
 
-- The misses of run 18 in `signoff/pending`: port skew at FF (55.70 ps at
-  `u_trace_domain/fill.builder.next_address1_q[37]`) and clock slew at TT
-  (66.9 ps), both at late leaves of the trace domain's own tree, whose
-  ungated registers are sparse now; one data pin 0.4% over its capacitance
-  limit; the timing model's fetch outputs up to 5.2 ps optimistic; the
-  floorplan check's utilization of 51.5% against 54%, as the outline stays
-  fixed while gating took the enable muxes off.
-- Survivor 107 of the sign-off mutant sample (the AHB bridge's settle
-  counter) is a real difference that the locked testbench does not see.
+- The floorplan check's utilization is 51.5% against 54% within 2%, as the
+  outline stays fixed while gating took the enable muxes off (pending).
+- Hold at the fast corner is thin: +5.6 ps in run 21 (+7.0 ps in run 18).
+  The VSS drop reads 2.32% of the supply against 2.4%.
+- The flow's clock tree draws 3.30 mW against 2.39 mW in run 18, since its
+  leaves are smaller and 84 delay buffers balance them.
+- The late buffers of the FTQ head registers still need the tree stage's
+  removal step at 40 ps after the mean, as delay steps of about 22 ps can
+  leave a leaf half a step over its target.
+- The ECO stage's electrical repair, which runs only where a pin is over its
+  limit, was tried on run 18's routed database: it inserted 3 buffers, and
+  its detailed routing stopped on a pin without an access point. The retry
+  that takes that net's wires off was stopped halfway through its first
+  router iteration and has not been seen to finish.
 - The proof of the sweep mutant over the whole trace domain is undecided
   after 9,000 s (run 12), and the whole fill-unit proof of survivor 22 after
   1,800 s on the gated RTL. Both survivors are proved in parts, and the
@@ -84,32 +104,32 @@ Figures that rest on the SRAM models (timing, power and drop) are
 estimates, because the fakeram macros have typical-only timing views and no
 power model.
 
-| Target | Limit | Release 1.1, run 18 | Release 1.0, run 14 | Source |
-|---|---|---|---|---|
-| Throughput | at most 2.0 cycles per trace | 2.0 | 2.0 | bench `test=workload` under `signoff` |
-| Redirect to prediction | at most 6 cycles | 4 | 4 | bench `test=redirect,paths` |
-| Trace predictions after power-good | at most 300 cycles | 278 | 278 | bench `test=power_cycle`, `make check-power-cycle` |
-| Size | about 50,000 instances (estimate) | 31,724 cells at synthesis, 42,795 placed cells (fill, decap and taps aside) | 40,376 and 46,129 | `signoff`, `make check-slvt` |
-| Power at the peak workload (goal) | at most 77.5 mW | 74.06 mW, 62.65 mW of it the SRAM estimate | 80.34 mW | `signoff`, `make power-groups` |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +12.7 ps in func_on and func_iso; shift met | +13.6 ps | `signoff` |
-| Hold slack, FF | 0 | +7.0 ps | +8.2 ps | `signoff` |
-| Port skew at port registers | 5% of the period (55.55 ps) | 55.47 ps at SS, 55.20 ps at TT, **55.70 ps at FF (miss, pending)** | 46.3, 34.6 and 28.4 ps | `signoff` |
-| Clock slew | 60 ps | **66.9 ps at TT on 7 pins (miss, pending)** | met | `signoff` |
-| Pin capacitance | Liberty limits | **one data pin 0.4% over (miss, pending)** | met | `signoff` |
-| Outline | about 2:1 at 54% | 258.768 x 129.6 um core, fixed at RTL freeze; **51.5% with the synthesized cells (open, pending)**, 53.7% with repair buffers and taps | 53.9% and 56.4% | `make check-floorplan`, `make check-outline`, `signoff` goals |
-| SLVT share | at most 32% of cells | 1.3% (568 of 42,795) | 1.0% | `make check-slvt` |
-| Core clock insertion delay | at most 350 ps | 331.6 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 305.4 ps | `make check-insertion` |
-| Gate levels on a register's clock path | at most 1 | 1 (5,057 registers), 0 (852) | 1 | clock tree report, `make check-gates` |
-| Gating setup and hold at ENA | 0 | +90.2 ps at SS, +90.3 ps at FF, func_on and func_iso | one gate | `make gating` |
-| Static IR drop at peak | at most 2.4% per rail | VSS 2.16%, VDD 1.03%, VDD_TRACE 1.01% (estimate) | 1.94, 1.01 and 0.89% | `signoff` |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 8, 22 and 93 proved equal by `make formal-mutants`, 107 a real difference (pending) | 28 of 30, 19 of 20 | `signoff`, `make formal-mutants` |
-| Line and branch coverage | 90% | 98.8% of lines, 98.8% of branches | 98.4% and 98.8% | `signoff` |
-| Timing model against the block | within 3 ps a port | inputs equal, **outputs up to 5.2 ps optimistic (miss, pending)** | within 2.4 ps | `make check-model` |
+| Target | Limit | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
+|---|---|---|---|---|---|
+| Throughput | at most 2.0 cycles per trace | 2.0 | 2.0 | 2.0 | bench `test=workload` under `signoff` |
+| Redirect to prediction | at most 6 cycles | 4 | 4 | 4 | bench `test=redirect,paths` |
+| Trace predictions after power-good | at most 300 cycles | 278 | 278 | 278 | bench `test=power_cycle`, `make check-power-cycle` |
+| Size | about 50,000 instances (estimate) | 31,724 cells at synthesis, 38,441 placed cells (fill, decap and taps aside) | 31,724 and 42,795 | 40,376 and 46,129 | `signoff`, `make check-slvt` |
+| Power at the peak workload (goal) | at most 77.5 mW | 74.89 mW, 62.64 mW of it the SRAM estimate | 74.06 mW | 80.34 mW | `signoff`, `make power-groups` |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +12.2 ps in func_on and func_iso; shift met | +12.7 ps | +13.6 ps | `signoff` |
+| Hold slack, FF | 0 | +5.6 ps | +7.0 ps | +8.2 ps | `signoff` |
+| Port skew at port registers (goal 50 ps) | 5% of the period (55.55 ps) | 46.5 ps at SS, 36.1 ps at TT, 30.6 ps at FF | 55.47, 55.20 and **55.70 ps (miss)** | 46.3, 34.6 and 28.4 ps | `signoff` |
+| Clock slew at TT (goal 54 ps) | 60 ps | 42.5 ps | **66.9 ps on 7 pins (miss)** | met | `signoff` |
+| Pin capacitance | Liberty limits | 95.6% of its limit at worst | **one data pin 0.4% over (miss)** | met | `signoff` |
+| Outline | about 2:1 at 54% | 258.768 x 129.6 um core, fixed at RTL freeze; **51.5% with the synthesized cells (open, pending)** | the same | 53.9% and 56.4% | `make check-floorplan`, `make check-outline`, `signoff` goals |
+| SLVT share | at most 32% of cells | 1.8% (692 of 38,441) | 1.3% | 1.0% | `make check-slvt` |
+| Core clock insertion delay | at most 350 ps | 290.4 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 331.6 ps | 305.4 ps | `make check-insertion` |
+| Gate levels on a register's clock path | at most 1 | 1 (5,057 registers), 0 (852) | the same | 1 | clock tree report, `make check-gates` |
+| Gating setup and hold at ENA | 0 | +59.2 ps at SS, +90.7 ps at FF, func_on and func_iso | +90.2 and +90.3 ps | one gate | `make gating` |
+| Static IR drop at peak | at most 2.4% per rail | VSS 2.32%, VDD 1.16%, VDD_TRACE 0.85% (estimate) | 2.16, 1.03 and 1.01% | 1.94, 1.01 and 0.89% | `signoff` |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 8, 22 and 93 proved equal by `make formal-mutants` | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | `signoff`, `make formal-mutants` |
+| Line and branch coverage | 90% | 98.8% of lines, 98.8% of branches | the same | 98.4% and 98.8% | `signoff` |
+| Timing model against the block | within 3 ps a port | 0.0 ps at every compared port | **outputs up to 5.2 ps optimistic (miss)** | within 2.4 ps | `make check-model` |
 
 The router left 0 markers after its tenth iteration; global routing had no
 overflow, and the DRC deck left no marker of a rule that stock blocks keep.
-At 1.25 times the peak the VSS drop is 2.70% of the supply, which leaves
-0.30% of the 3% limit for the package and the chip grid
+At 1.25 times the peak the VSS drop is 2.90% of the supply, which leaves
+0.10% of the 3% limit for the package and the chip grid
 (`doc/integration.rst`).
 
 ## Building and testing
@@ -140,7 +160,7 @@ about 7 min (5 passed, 0 failed).
 | `make place` | placed database with timing repair, reports and picture |
 | `make scan`, `make cts`, `make route` | stitched, clock tree and routed databases |
 | `make route-repair` | routed database from a `route_failed.odb` that an earlier routing stage left: the cells at its markers moved apart and their nets routed again |
-| `make eco` | routed database with the cells of failing setup paths swapped to a faster threshold voltage, SLVT included, in up to three rounds (a round after one that swapped no cell is skipped) |
+| `make eco` | routed database repaired where a pin is over its slew, capacitance or fanout limit on the routed wires (the touched nets routed again), then with the cells of failing setup paths swapped to a faster threshold voltage, SLVT included, in up to three rounds (a round after one that swapped no cell is skipped) |
 | `make finish`, `make views` | filled database, GDS and picture; in `build/views` the GDS, LEF, netlist, UPF, SPEF per corner, one resolved SDC per mode and a Liberty timing model per mode and corner |
 | `make gating` | clock-gating setup and hold at every gate's enable, each mode at both corners, one session a mode and corner (`gating_slow.txt`, `gating_fast.txt`) |
 | `make power-groups` | power of a final database by part (clock tree, registers, other logic, SRAMs) and by register group, from a sign-off run's activity, and the gated share of flops |
