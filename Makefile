@@ -166,6 +166,22 @@ check-floorplan-fault: $(PLACED_DB)
 	  { echo "[check-floorplan-fault] the checks failed, but not on the planted fault"; exit 1; }
 	@echo "[check-floorplan-fault] the checks caught the planted fault"
 
+# The scan chain check must fail on a stitched design with a flop moved
+# between chains
+.PHONY: check-floorplan-chains-fault
+check-floorplan-chains-fault: $(PLACED_DB)
+	@echo "[check-floorplan-chains-fault] running the checks with a flop moved between scan chains"
+	@mkdir -p $(BUILD)/logs
+	@if FLOORPLAN_FAULT=tests/faults/moved_scan_flop.tcl FLOORPLAN_CHAINS=1 $(OPENROAD_RUN) tests/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan_chains_fault.log 2>&1; then \
+	  cat $(BUILD)/logs/check_floorplan_chains_fault.log; \
+	  echo "[check-floorplan-chains-fault] the checks passed a faulty design"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/logs/check_floorplan_chains_fault.log
+	@grep -q "^FAIL scan_chains" $(BUILD)/logs/check_floorplan_chains_fault.log || \
+	  { echo "[check-floorplan-chains-fault] the checks failed, but not on the planted fault"; exit 1; }
+	@echo "[check-floorplan-chains-fault] the checks caught the planted fault"
+
 clean:
 	rm -rf $(BUILD)
 

@@ -238,3 +238,81 @@ the same plan.
      - minor
      - Crossing receivers keep their enable mux and stay ungated.
      - Sign-off crossings check; the specification's list of ungated groups
+
+AHB reset ECO review
+--------------------
+
+The plan for the functional ECO of the AHB reset in release 1.3 was reviewed
+by reading, before its design work. The delays in DR-27 are round figures
+that show the order of events, not the kit's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-24
+     - The plan synthesized the patched RTL and placed the changed cells on
+       release 1.2's routed database. A fresh synthesis has no scan flops,
+       clock tree, hold or repair buffers and has new cell names, so nearly
+       every cell shows as changed, the frozen placement and clock tree
+       fail, and no tool merges a netlist into a placed database.
+     - serious
+     - The ECO is a scripted edit of the routed database. Named cells are
+       removed and added, named nets reconnected, only the new cells
+       legalized and only the touched nets routed again. The patched RTL,
+       synthesized again, is the reference for equivalence, and the goals
+       come from the edit list.
+     - The ECO's sign-off configuration: frozen, equiv and goals (cells
+       added, removed and moved, nets rerouted)
+   * - DR-25
+     - Both synchronizer flops sit in one always-on chain of L or L + 1
+       flops. Taking both out leaves it at L - 2 or L - 1, more than one flop
+       from the other chains, and the floorplan and scan check fails.
+     - minor
+     - The same edit moves flops between chains so that the always-on
+       chains stay within one flop, and the moved scan nets count in the
+       goals.
+     - Floorplan and scan check on the ECO's database; scan shift
+       simulation through every chain
+   * - DR-26
+     - OpenSTA times through set and clear arcs only with
+       ``sta_preset_clear_arcs_enabled``, which is off by default and in
+       sign-off timing. The bounded assertion paths from ``ahb_reset_n``
+       into the bridge and its clock gate enables would be reported as met
+       with nothing timed.
+     - serious
+     - The ECO's reset-path report sets the variable, reports those paths
+       and fails when it finds none.
+     - The reset-path report on the ECO's database, and its failure on
+       release 1.2's routed database (no path), which must be seen once
+   * - DR-27
+     - With the request output masked by the synchronized reset, a fall of
+       ``ahb_reset_n`` 20 ps before an edge reaches the request flop's D
+       after that edge and the mask later still. A request pulse then leaves
+       on an edge that the fall preceded, and the crossing to ``core_clk``
+       starts at a gate that mixes a flop with a signal cleared by the port.
+     - serious
+     - No mask. The request flop is itself a non-scan ``DFFASRHQNx1``
+       cleared by ``ahb_reset_n`` directly, whose wire is faster than any
+       path through the synchronizer. Its recovery and removal are false
+       paths because its D is low in reset.
+     - The reset-path report's comparison of the pin's path to the request
+       flop's clear with its paths into the bridge; crossings check of the
+       ECO's configuration
+   * - DR-28
+     - A pulse on ``ahb_reset_n`` shorter than the clear pin's minimum width
+       can upset the second stage alone. The acknowledge synchronizer takes
+       its reset value of one but the state machine does not, and an
+       outstanding read ends with OKAY and data that has not arrived.
+     - minor
+     - None in logic. The interface guide and the integration notes state a
+       minimum low time of one ``ahb_clk`` period and that shorter pulses
+       are not allowed.
+     - Interface guide and integration notes;
+       ``test=ahb_reset,ahb_reset_window`` (the resets of one to three edges
+       of ``ahb_reset``)

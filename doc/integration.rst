@@ -16,11 +16,18 @@ the run it comes from. Run 14 is the release run of release 1.0, a clean
 ``make signoff`` of the release commit that ended in SIGNOFF PASS, and built
 every view described here.
 
+Release 1.3 changes only the AHB reset, as a functional ECO on release 1.2's
+routed database (run 21). The figures in this guide are release 1.2's until
+the ECO's own sign-off run gives them.
+
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the final
-database. Each timing view is written in an OpenROAD session of its own.
+database. Each timing view is written in an OpenROAD session of its own. The
+views of release 1.3 come from the ECO's database (``build/eco/flow``), the
+scripted edit of release 1.2's routed database that the ECO's sign-off
+configuration signs off. The flow's own final database stays release 1.2's.
 
 ======================================  ======  ==============================================
 File                                    Corner  Contents
@@ -309,6 +316,75 @@ corner's worst sink is the clock-tree stage's figure on estimated wires. The
 mean arrivals and the port register offsets are as sign-off measures them.
 The largest offset is at the FTQ head register ``u_ftq.head_history_q[21]``,
 which is clocked late on purpose.
+
+Resets
+------
+
+``core_reset_n`` and ``ahb_reset_n`` are asynchronous and active low.
+``core_reset_n`` resets everything but the AHB bridge through a synchronizer
+on ``core_clk``, and ``ahb_reset_n`` resets the bridge alone. What each
+reset does at the ports is given in the Next-fetch predictor interface.
+
+From release 1.3 ``ahb_reset_n`` clears the bridge's reset synchronizer and
+its request flop asynchronously, so the bridge enters reset as soon as the
+pin falls, and it is released on ``ahb_clk`` two edges after the rise. The
+constraints launch ``ahb_reset_n`` at an ``ahb_clk`` edge and bound its paths
+into the block to one core period, like the block's other asynchronous
+inputs. A fall that reaches the pin within half an ``ahb_clk`` period after
+an edge therefore puts the bridge in reset at the next edge.
+
+Hold ``ahb_reset_n`` low for at least one ``ahb_clk`` period (2.222 ns).
+Shorter pulses are not allowed. A shorter pulse can upset the synchronizer's
+second stage alone and leave the bridge half reset, with its acknowledge
+synchronizer at one while its state machine still waits, so that an
+outstanding read could end with OKAY and data that has not arrived.
+
+The three flops that ``ahb_reset_n`` clears are ``DFFASRHQNx1`` cells. The
+block's sign-off timing, like most sign-off timers, does not time through
+their clear arcs, and the ECO's own reset-path report times the assertion
+paths from ``ahb_reset_n`` into the bridge instead. The release of a clear is
+ordered by the synchronizer, and the constraints cut the removal checks
+below. The recovery checks keep the one-core-period bound of the reset
+inputs. Keep these exceptions when you time the block's netlist at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Pin
+     - False path
+     - Reason
+   * - ``u_ahb_reset_synchronizer.first_stage$_DFF_PN0_`` RESETN
+     - removal
+     - Release is synchronized. The first stage's D is tied high and the
+       bridge sees it only through the second stage, so a release close to
+       an edge moves the bridge's release by one edge at most.
+   * - ``u_ahb_reset_synchronizer.second_stage$_DFF_PN0_`` RESETN
+     - removal
+     - Release is synchronized. The second stage's D is the first stage,
+       still low when the clear releases, so the flop stays low either way.
+   * - ``request$_DFFE_PN0P_`` RESETN
+     - removal
+     - The request's D is held low while the bridge is in reset, up to edge
+       2 after the rise, so the release cannot change the flop.
+
+Test
+----
+
+Every flop but three is on a scan chain. There are eight always-on chains
+and four trace-domain chains on the ``scan_aon_*`` and ``scan_trace_*``
+ports, shifted at 100 MHz with ``scan_enable`` and ``test_mode`` high. Each
+domain's chains are equal to within one flop, so the always-on chains shift
+while ``VDD_TRACE`` is off.
+
+From release 1.3 three flops are not scan flops: the two stages of
+``u_ahb_reset_synchronizer`` and the bridge's request flop
+``u_ahb_bridge.request``. ``DFFASRHQNx1``, the kit's only flop with an
+asynchronous clear, has no scan input, so these flops are left out of the
+chains. The ECO moves flops between the always-on chains to keep them within
+one flop of each other. ``ahb_reset_n`` is a primary input. Your tester must
+hold it high through shift, and it controls the pin in capture like any
+other input. The project's scan shift simulation holds it high.
 
 Estimates and open items
 ------------------------

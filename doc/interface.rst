@@ -129,23 +129,43 @@ wait states than an access to an idle bridge.
 AHB reset
 ^^^^^^^^^
 
-An AHB reset alone resets only the bridge. Edges here are rising edges of
-``ahb_clk`` counted from the rise of ``ahb_reset_n``. Because ``ahb_reset_n``
-passes a two-flop synchronizer, the bridge enters reset two edges after the
-edge at which ``ahb_reset_n`` is first sampled low. It stays in reset up to
-edge 2 and takes an address phase again from edge 3.
+An AHB reset alone resets only the bridge. ``ahb_reset_n`` clears the
+bridge's reset synchronizer and its request to the register file directly, so
+the bridge enters reset as soon as the pin falls and leaves it on the clock.
+Edges here are rising edges of ``ahb_clk``.
+
+The bridge's first reset edge is the first edge at which ``ahb_reset_n`` is
+low with its recovery time met. From that edge on the bridge takes no address
+phase, raises no request and captures no write data. Its request to the
+register file falls with the pin, without waiting for an edge, and stays low
+until the reset ends. A request raised before the fall can still be served by
+the register file, with the address and write data that the bridge captured
+before the reset.
+
+Release is counted from edge 1, the first edge at which the synchronizer
+samples ``ahb_reset_n`` high. The bridge is still in reset at edges 1 and 2
+and takes an address phase again from edge 3.
+
+Hold ``ahb_reset_n`` low for at least one ``ahb_clk`` period (2.222 ns).
+Shorter pulses are not allowed. A shorter pulse can upset the synchronizer's
+second stage alone and leave the bridge half reset, with its acknowledge
+synchronizer at one while its state machine still waits for the
+acknowledge. An outstanding read could then end with OKAY and data that has
+not arrived.
 
 =================================================  ==============================================
 At an AHB reset                                    Outcome
 =================================================  ==============================================
-request to the register file high                  dropped at the bridge's first reset edge, but
-                                                   the register file can still serve it, before
-                                                   any access taken after the reset
+request to the register file high when             dropped at the fall, but the register file can
+``ahb_reset_n`` falls                              still serve it, with the address and data
+                                                   captured before the reset, before any access
+                                                   taken after the reset
 transfer in its data phase with ``ahb_hready``      two-cycle ERROR
 low at the bridge's first reset edge
 transfer in its data phase with ``ahb_hready``      dropped without a response, because the fabric
 high at a reset edge                               has ended it in its own reset
-address phase at edge 1 or 2                       two-cycle ERROR, ending at edge 3 or 4
+address phase at a reset edge                      two-cycle ERROR without a request, ending at
+                                                   edge 3 or 4 for an address phase at edge 1 or 2
 address phase at edge 3 to 6                       answered as outside a reset, but with the
                                                    request raised at edge 7 or later
 =================================================  ==============================================
@@ -156,9 +176,12 @@ register file again from edge 3, so the acknowledge of a request cut off by
 the reset, which can rise after edge 2, holds the first request back and
 never ends the first access. An access whose address phase is at edge 3
 therefore has at least three more wait states than an access to an idle
-bridge, and returns its own read data or makes its own write. Note that the
-bridge can still raise the request of a write in the two edges before its
-reset, with the ``ahb_hwdata`` that it sees there.
+bridge, and returns its own read data or makes its own write.
+
+A write cut off by an AHB reset leaves its register either unchanged or
+holding the write's own data. It never writes the ``ahb_hwdata`` that the
+fabric drives during its own reset, as release 1.2 could (section Faults of
+earlier releases).
 
 Registers
 ---------
@@ -220,3 +243,27 @@ isolation and power-good in either order        clamps close on the first of iso
                                                 requested or power-good low; they open
                                                 only when both allow
 ==============================================  ==============================================
+
+Faults of earlier releases
+--------------------------
+
+=======  ================================================  ============
+Release  Fault                                             Corrected in
+=======  ================================================  ============
+1.2      A write cut off by an AHB reset could be made     1.3
+         with the fabric's reset-time ``ahb_hwdata``.
+=======  ================================================  ============
+
+In release 1.2 the AHB reset synchronizer sampled ``ahb_reset_n`` on the
+clock, so the bridge entered reset two edges after the first edge that
+sampled the pin low, and in those two edges it still took address phases,
+raised requests and captured ``ahb_hwdata``. Take a write whose address phase
+came before the fall while the bridge was still holding its request back (on
+the settle count or the previous acknowledge). The bridge could raise that
+request in the two edges after the fall, with the ``ahb_hwdata`` that the
+fabric drives in its own reset, and the register file then wrote that value
+into the addressed register. The release 1.2 interface guide described this
+window as behaviour. It breaks the rule that no port takes a transfer while
+the logic behind it is in reset, so it is listed here as a fault of release
+1.2. The bench test ``ahb_reset_window`` (run as
+``test=ahb_reset,ahb_reset_window``) drives this case.

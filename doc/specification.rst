@@ -446,12 +446,16 @@ ahb_clk    ahb_clk    2.222 ns; 10 ns in shift      ``ahb_bridge``
 The two clocks are asynchronous. The trace domain's clock is ``core_clk``
 through one ICG on the domain boundary.
 
-``core_reset_n`` and ``ahb_reset_n`` are asynchronous, active low, and each
-passes a two-flop synchronizer in its own clock domain whose output is a
-synchronous reset, because no ASAP7 scan flop has an asynchronous reset. If a
-reset input rises before rising edge 1, the logic behind it is still reset at
-edges 1 and 2, and edge 3 is the first at which its ports take a transfer. A
-transfer presented at an earlier edge is not taken.
+``core_reset_n`` and ``ahb_reset_n`` are asynchronous and active low, and
+each is synchronized in its own clock domain. ``core_reset_n`` passes a
+two-flop synchronizer of scan flops whose output is a synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset. ``ahb_reset_n`` clears
+the bridge's two-flop synchronizer asynchronously, so the bridge enters reset
+when the pin falls, and its release passes the two flops on the clock
+(section AHB reset below). If a reset input rises before rising edge 1, the
+logic behind it is still reset at edges 1 and 2, and edge 3 is the first at
+which its ports take a transfer. A transfer presented at an earlier edge is
+not taken.
 
 After a core reset:
 
@@ -474,11 +478,11 @@ after the bridge's reset ends, so the bridge raises no request in the first
 four cycles after its reset. That guard holds because every path between the
 two clock domains is bounded to one core period (1.111 ns).
 
-An AHB address phase taken while the bridge is in reset (at edges 1 or 2
-above) gets the two-cycle ERROR response, which ends at edge 3 or 4. A
-transfer cut off by an AHB reset while the master still waits for it gets
-ERROR too. The core reset must be held low for at least four core cycles, so
-that the bridge sees it.
+An AHB address phase at an edge at which the bridge is in reset gets the
+two-cycle ERROR response, which ends at edge 3 or 4 for an address phase at
+edge 1 or 2 above. A transfer cut off by an AHB reset while the master still
+waits for it gets ERROR too. The core reset must be held low for at least
+four core cycles, so that the bridge sees it.
 
 =========  =====================================  ==========================
 Mode       Case analysis                          Purpose
@@ -488,6 +492,169 @@ func_on    ``scan_enable`` 0, ``test_mode`` 0     main mode; the clamp
 func_iso   as func_on, clamp control held at 1    trace domain isolated
 shift      ``scan_enable`` 1, ``test_mode`` 1     scan shift at 100 MHz
 =========  =====================================  ==========================
+
+Core reset
+^^^^^^^^^^
+
+``u_core_reset_synchronizer`` is two plain scan flops that sample
+``core_reset_n`` on ``core_clk``. Counting ``core_clk`` edges from the fall,
+edge 1 is the first that samples the pin low, the synchronized reset rises
+after edge 2, and edge 3 is the first at which the core's registers take
+their reset. The ports therefore take transfers at edges 1 and 2 as outside a
+reset. At edge 3 the SRAMs and the registers without a reset still load what
+edges 1 and 2 prepared. The trace domain is clocked up to edge 3. Its clock
+then stops, because the reset clears the power-good synchronizer, and the
+domain is reset for eight clocked cycles once the core reset has ended and
+``power_good`` has passed its synchronizer again (section Power intent).
+
+The table follows each group of core-side inputs through those edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Inputs
+     - Taken at edges 1 and 2 into
+     - After the core reset
+   * - ``redirect_valid``, ``redirect_address``, ``redirect_history``
+     - ``redirect_q`` and ``started_q``, and the redirect's address and
+       history, which have no reset. A redirect at edge 1 also loads the
+       loop's start and history, flushes the FTQ and starts its lookups at
+       edge 2.
+     - ``redirect_q``, ``started_q`` and the loop's phase registers are
+       reset, and a redirect at edge 3 is not taken. A trace lookup already
+       registered stays behind the closed clamps until the trace domain's
+       reset clears ``way_active_q``. The registers without a reset are used
+       only behind those bits and are loaded again by the next redirect.
+   * - ``fetch_ready``
+     - The FTQ's pointers, counts and head. A transfer can also take place at
+       edge 3, where ``fetch_valid`` is still high.
+     - The FTQ's pointers, counts and valid bits are reset. The store entries
+       and the head data keep old predictions, but the fetch outputs are zero
+       while ``fetch_valid`` is low, and the head is loaded again before it
+       rises.
+   * - ``retire_valid``, ``retire_record``
+     - ``retire_valid_q`` and ``retire_record_q``, then the fallback
+       trainer's block start and write queue and the trace domain's builder,
+       retired history, fill queue and fill engine. The fallback and trace
+       banks still take writes up to edge 3.
+     - ``retire_valid_q``, the trainer's ``block_start_valid_q`` and queue
+       valid bits and the fallback sweep are reset, and the block start is
+       not used until a taken branch sets it again. The trace domain keeps
+       its state until its own reset, which drops the open trace, invalidates
+       the retired history, empties the fill queue and idles the fill engine.
+       A fill write still pending can reach its bank at the first edge of
+       that reset. Both sweeps then clear every row before any lookup or fill
+       read.
+   * - ``power_isolate``, ``power_good``
+     - ``clamp_q`` and the power-good synchronizer. A fall of ``power_good``
+       can already stop the trace clock and set ``trace_reset_q``.
+     - ``clamp_q`` is set, so the clamps close, the power-good synchronizer
+       is cleared, and ``trace_reset_q`` is set with its count cleared. After
+       the reset they follow the pins.
+   * - Register-file request from the bridge
+     - The request synchronizer, ``armed`` and the acknowledge. A request
+       served at edge 1 or 2 writes CONTROL or a counter, or loads the
+       response registers, and the counters count the events of both edges.
+     - The acknowledge, ``armed``, CONTROL (to 0x00000007), the counters (to
+       0, since their gates pass the reset) and the registered events are
+       reset, and the request synchronizer is set to one. The response
+       registers have no reset but are read by the bridge only after an
+       acknowledge. A request still high is served only after it has been
+       seen low.
+
+No transfer taken at edges 1 and 2 has an effect that outlasts the core
+reset. The SRAMs are the only state that such a transfer changes and that
+neither the core reset nor the trace domain's reset after it clears, and
+both tables are swept after every core reset before anything reads them
+(section Sweep and resume). Every other register without a reset is used
+only behind a bit that one of those resets clears, and is loaded again
+before it is used. The records and redirects of edges 1 and 2
+are lost. A register write served at edge 1 or 2 changes its register for one
+or two cycles before the reset undoes it, and the bridge answers it with
+OKAY if it sees the acknowledge before the core reset, or else with ERROR.
+This follows from the RTL. The bench's core reset test places no redirect in
+these two edges.
+
+AHB reset
+^^^^^^^^^
+
+From release 1.3 the AHB reset asserts asynchronously and releases on the
+clock. Three flops carry the change. Each is a ``DFFASRHQNx1`` whose clear
+(RESETN) is ``ahb_reset_n`` and whose set is tied off.
+
+=========================================  ==============================================
+Flop                                       D input
+=========================================  ==============================================
+``u_ahb_reset_synchronizer.first_stage``   tied high
+``u_ahb_reset_synchronizer.second_stage``  the first stage
+``u_ahb_bridge.request``                   the request logic, low while the bridge is in
+                                           reset
+=========================================  ==============================================
+
+The synchronizer's output, the inverse of the second stage, is the bridge's
+reset. It rises as soon as ``ahb_reset_n`` falls, without a clock edge, and
+falls at edge 2 after the rise, so every pulse that clears the flops resets
+the whole bridge for at least two edges. The rest of the bridge keeps its
+synchronous reset and enters reset at the first edge that the synchronizer's
+output reaches in time.
+
+The request flop is cleared by the pin itself rather than masked by the
+synchronized reset. A mask would reach the request after the flop's own D,
+so a fall just before an edge could still send a request pulse on that edge,
+and the crossing to ``core_clk`` would start at a gate that mixes a flop with
+a signal cleared by the port. The pin's own wire reaches the request flop's
+clear before any path through the synchronizer reaches a bridge D pin or
+clock gate enable. At every edge that a bridge flop takes as a reset edge the
+request is therefore already low, and the crossing still starts at a flop.
+Its D is low while the bridge is in reset, so its release needs no timing.
+
+``DFFASRHQNx1`` is the kit's only flop with an asynchronous clear, and it
+has no scan input. The three flops are therefore not scan flops and are left
+out of the chains. ``ahb_reset_n`` is a primary input, so the tester holds it
+high in shift and controls it in capture. The core reset synchronizer and
+everything on the core side are as in release 1.2. The interface guide gives
+the minimum low time of ``ahb_reset_n`` and why shorter pulses are not
+allowed.
+
+The release of a clear needs no timing where the synchronizer already orders
+it, and the constraints cut the removal checks below. The recovery checks at
+all three clears keep the bound of one core period that the constraints set
+on every asynchronous reset input, because sign-off requires an asynchronous
+input to keep a bound, and a bound that is met costs nothing here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Pin
+     - Checks cut
+     - Reason
+   * - ``u_ahb_reset_synchronizer.first_stage$_DFF_PN0_`` RESETN
+     - removal
+     - Release is synchronized. The D input is tied high and the bridge sees
+       the first stage only through the second, so a release close to an
+       edge moves the bridge's release by one edge at most.
+   * - ``u_ahb_reset_synchronizer.second_stage$_DFF_PN0_`` RESETN
+     - removal
+     - Release is synchronized. The D input is the first stage, which is
+       still low when the clear releases, so the flop stays low whichever
+       comes first.
+   * - ``request$_DFFE_PN0P_`` RESETN
+     - removal
+     - The D input is low while the bridge is in reset, which lasts to edge
+       2 after the rise, so the release cannot change the flop.
+
+Sign-off timing leaves OpenSTA's ``sta_preset_clear_arcs_enabled`` off, its
+default, and so times no path through a clear arc. The assertion paths would
+then pass with nothing timed. The ECO's own timing report
+(``eco/scripts/reset_paths.tcl``) sets the variable on the ECO's database and
+reports the paths from ``ahb_reset_n`` through the synchronizer's clear arcs
+into the bridge's D pins and the enables of its two clock gates, bounded to
+one core period like the other asynchronous inputs. It compares the pin's
+path to the request flop's clear with them, and the clear must arrive first.
+The report fails when it finds no path, as it must on release 1.2's routed
+database, whose synchronizer has no clear arc.
 
 Clock gating
 ^^^^^^^^^^^^
@@ -559,9 +726,10 @@ Synchronizers, reset synchronizers and ``power_control`` are never gated.
 Test
 ^^^^
 
-Every flop is a scan flop (ASAP7 ``SDFH``), stitched after placement by
-location, with the flops behind one group gate consecutive in their chain,
-so that a shift path seldom joins two gates' leaves. No chain ends on a
+Every flop but the three flops of the AHB reset (section AHB reset) is a
+scan flop (ASAP7 ``SDFH``), stitched after placement by location, with the
+flops behind one group gate consecutive in their chain, so that a shift path
+seldom joins two gates' leaves. No chain ends on a
 next-fetch loop register, on a flop with less than a quarter period of setup
 slack or on a synchronizer's first stage, and each ends on an allowed flop
 near its scan-out port. Chains never leave their power domain: eight always-on chains,
@@ -684,3 +852,33 @@ and they drive the fetch port, whose output budget leaves them time. A
 leaf whose late registers arrive more than 40 ps after the mean at either
 corner loses one of its late buffers, so that the port registers stay within
 the sign-off goal of 50 ps once routed.
+
+Engineering change of release 1.3
+---------------------------------
+
+Release 1.3 is a functional ECO on the routed database of release 1.2. The
+RTL, constraints, testbench and flow scripts of release 1.2 stay as they are,
+so ``make`` rebuilds that database first. The changes to the RTL, constraints
+and testbench are patches in ``eco/``, which ``make eco-src`` applies to a
+copy under ``build/eco/src``.
+
+A fresh synthesis of the patched RTL would differ from the routed netlist
+almost everywhere, with no scan chains, clock tree or repair buffers and new
+cell names, and no tool merges a netlist into a placed database. The ECO is
+therefore a scripted edit of the routed database (``eco/scripts/``). It
+removes the three scan flops, adds the three ``DFFASRHQNx1`` flops with their
+tie cells and output inverters, and reconnects the reset, request and scan
+nets. Flops are moved between the always-on chains so that those chains stay
+within one flop of each other. Only the new cells are legalized, with every
+other cell locked, and only the touched nets are routed again, before the
+database is filled and extracted. The patched RTL, synthesized again, is the
+reference against which sign-off's equivalence check proves the edited
+netlist.
+
+The ECO has its own sign-off configuration,
+``signoff/next_fetch_predictor_eco.toml``, with the same locked limits and
+bumps. Its ``[frozen]`` table holds it to release 1.2's routed database
+(ports, pins and their order, outline, placement and clock tree), with the
+removed and added flops listed as exceptions, and its goals bound the cells
+added, removed and moved and the nets routed again, as the edit list gives
+them. ``make signoff`` builds and signs off release 1.2 and then the ECO.

@@ -22,3 +22,191 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src.hash
 	@python3 eco/design_json.py $(ECO_SRC) > $(ECO_DIR)/design.json
 
 eco-src: $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence
+# The patched RTL's clear flops map to DFFASRHQNx1, which the base flow bars.
+ECO_CLEAR_FLOP   := DFFASRHQNx1_ASAP7_75t_R
+ECO_SYNTH_DIR    := $(ECO_DIR)/synth
+ECO_SDC          := $(ECO_SRC)/constraints/next_fetch_predictor.sdc
+ECO_RTL_FILES     = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+ECO_SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+
+.PHONY: eco-synth eco eco-finish eco-views
+
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/synth.v BUILD=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  SYNTH_DONT_USE="$(ECO_SYNTH_DONT_USE)"
+
+# The edit of release 1.2's routed database, one step a session
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_STAMPS  := $(ECO_FLOW)/stamps
+ECO_SCRIPTS := eco/scripts
+ECO_BASE_DB := $(BUILD)/eco.odb
+# Router iterations in each round of the ECO's detailed routing, and rounds
+ECO_ROUTE_END_ITERATION ?= 8
+ECO_ROUTE_ROUNDS        ?= 4
+# Reach (um) around a marker within which the next round takes wires off
+ECO_ROUTE_REACH         ?= 1.5
+# Sites kept free on each side of a new cell as it is legalized
+ECO_PLACE_PADDING       ?= 2
+ECO_ROUTE_SETTINGS := $(call settings_of,ECO_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS ECO_ROUTE_REACH)
+ECO_OPENROAD = env FLOW_DIR=$(ECO_FLOW) ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_BASE_DB=$(ECO_BASE_DB) \
+  ECO_CLEAR_FLOP=$(ECO_CLEAR_FLOP) ECO_ROUTE_LOG=$(ECO_FLOW)/logs/route.log \
+  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_REACH=$(ECO_ROUTE_REACH) \
+  ECO_PLACE_PADDING=$(ECO_PLACE_PADDING) $(OPENROAD_RUN)
+
+# Each step runs in its own log under the ECO's folder
+define eco_step
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	@echo "[eco $(1)] running, log in $(ECO_FLOW)/logs/$(1).log"
+	@start=$$(date +%s); \
+	if env SDC_FILE=$(2) $(4) $(ECO_OPENROAD) $(3) > $(ECO_FLOW)/logs/$(1).log 2>&1; then \
+	  echo "[eco $(1)] done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(ECO_FLOW)/logs/$(1).log; echo "[eco $(1)] failed"; exit 1; \
+	fi
+endef
+
+$(ECO_STAMPS)/scan_chains.hash: $(ECO_BASE_DB) FORCE
+	$(call stamp,eco_scan_chains $(SCAN_SETTINGS),$(ECO_BASE_DB) $(SDC_FILE) $(ECO_SCRIPTS)/scan_chains.tcl \
+	  $(ECO_SCRIPTS)/chains.tcl $(COMMON_TCL))
+
+$(ECO_FLOW)/scan_chains.odb: $(ECO_STAMPS)/scan_chains.hash
+	$(call eco_step,scan_chains,$(SDC_FILE),$(ECO_SCRIPTS)/scan_chains.tcl)
+
+$(ECO_STAMPS)/reset_flops.hash: $(ECO_FLOW)/scan_chains.odb FORCE
+	$(call stamp,eco_reset_flops $(SCAN_SETTINGS) ECO_CLEAR_FLOP=$(ECO_CLEAR_FLOP),$(ECO_FLOW)/scan_chains.odb \
+	  $(SDC_FILE) $(ECO_SCRIPTS)/reset_flops.tcl $(ECO_SCRIPTS)/chains.tcl $(COMMON_TCL))
+
+$(ECO_FLOW)/reset_flops.odb: $(ECO_STAMPS)/reset_flops.hash
+	$(call eco_step,reset_flops,$(SDC_FILE),$(ECO_SCRIPTS)/reset_flops.tcl)
+
+$(ECO_STAMPS)/place.hash: $(ECO_FLOW)/reset_flops.odb $(ECO_SRC)/design.json FORCE
+	$(call stamp,eco_place ECO_PLACE_PADDING=$(ECO_PLACE_PADDING),$(ECO_FLOW)/reset_flops.odb $(ECO_SDC) $(ECO_SCRIPTS)/place.tcl $(COMMON_TCL))
+
+$(ECO_FLOW)/place.odb: $(ECO_STAMPS)/place.hash
+	$(call eco_step,place,$(ECO_SDC),$(ECO_SCRIPTS)/place.tcl)
+
+$(ECO_STAMPS)/route.hash: $(ECO_FLOW)/place.odb FORCE
+	$(call stamp,eco_route $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/place.odb $(ECO_SDC) $(ECO_SCRIPTS)/route.tcl $(COMMON_TCL))
+
+$(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/route.hash
+	$(call eco_step,route,$(ECO_SDC),$(ECO_SCRIPTS)/route.tcl)
+
+eco: $(ECO_FLOW)/eco.odb
+
+# Fill, supplies and the stream, by the flow's own finishing step
+$(ECO_STAMPS)/finish.hash: $(ECO_FLOW)/eco.odb FORCE
+	$(call stamp,eco_finish $(FINISH_SETTINGS),$(ECO_FLOW)/eco.odb $(ECO_SDC) $(FLOW_SCRIPTS)/finish.tcl $(COMMON_TCL))
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds &: $(ECO_STAMPS)/finish.hash
+	$(call eco_step,finish,$(ECO_SDC),$(FLOW_SCRIPTS)/finish.tcl)
+
+$(ECO_FLOW)/reports/final.png: $(ECO_FLOW)/final.odb
+	$(call eco_step,picture_final,$(ECO_SDC),$(FLOW_SCRIPTS)/picture.tcl,PICTURE_STAGE=final PICTURE_RESOLUTION=0.25)
+
+eco-finish: $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/final.png
+
+# Hand-off views of the ECO, by the flow's own views step, each corner and
+# mode in a session of its own
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEW_SESSIONS := design $(foreach mode,$(VIEWS_MODES),both:$(mode) readback:$(mode)) \
+  $(foreach mode,$(VIEWS_MODES),slow:$(mode) fast:$(mode))
+
+$(ECO_STAMPS)/views.hash: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds FORCE
+	$(call stamp,eco_views $(VIEW_SETTINGS),$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(BUILD)/bumps.csv $(ECO_SDC) \
+	  $(VIEWS_UPF) $(FLOW_SCRIPTS)/views.tcl $(COMMON_TCL))
+
+$(ECO_STAMPS)/views.pass: $(ECO_STAMPS)/views.hash
+	@rm -f $@
+	@cp $(BUILD)/bumps.csv $(ECO_FLOW)/bumps.csv
+	@for session in $(ECO_VIEW_SESSIONS); do \
+	  corner=$${session%%:*}; mode=$${session#*:}; [ "$$mode" = "$$session" ] && mode=$(SDC_MODE); \
+	  $(MAKE) --no-print-directory eco-view-session ECO_VIEW_CORNER=$$corner ECO_VIEW_MODE=$$mode || exit 1; \
+	done
+	@touch $@
+
+.PHONY: eco-view-session
+eco-view-session:
+	$(call eco_step,views_$(ECO_VIEW_CORNER)_$(ECO_VIEW_MODE),$(ECO_SDC),$(FLOW_SCRIPTS)/views.tcl,\
+	  VIEWS_DIR=$(ECO_VIEWS) VIEW_CORNER=$(ECO_VIEW_CORNER) VIEW_MODE=$(ECO_VIEW_MODE))
+
+eco-views: $(ECO_STAMPS)/views.pass
+
+# Clock-gating checks of the ECO, every mode at both corners
+$(ECO_STAMPS)/gating.pass: $(ECO_STAMPS)/views.pass $(FLOW_SCRIPTS)/gating_report.tcl
+	@rm -f $@
+	@for corner in slow fast; do \
+	  for mode in $(VIEWS_MODES) all; do \
+	    $(MAKE) --no-print-directory eco-gating-session ECO_GATING_CORNER=$$corner ECO_GATING_MODE=$$mode || exit 1; \
+	  done; \
+	done
+	@touch $@
+
+.PHONY: eco-gating eco-gating-session
+eco-gating-session:
+	$(call eco_step,gating_$(ECO_GATING_CORNER)_$(ECO_GATING_MODE),$(ECO_SDC),$(FLOW_SCRIPTS)/gating_report.tcl,\
+	  VIEWS_DIR=$(ECO_VIEWS) GATING_CORNER=$(ECO_GATING_CORNER) GATING_MODES="$(VIEWS_MODES)" \
+	  $(if $(filter all,$(ECO_GATING_MODE)),,GATING_MODE=$(ECO_GATING_MODE)))
+
+eco-gating: $(ECO_STAMPS)/gating.pass
+
+# Proof that the request flop's D is low whenever the bridge is in reset, and
+# the same proof on two planted faults, each of which must give a counterexample
+.PHONY: check-request-clear check-request-clear-fault
+check-request-clear: $(ECO_SRC)/design.json
+	bash tests/formal/request_clear.sh $(ECO_SRC)
+
+check-request-clear-fault: $(ECO_SRC)/design.json
+	@for fault in fault synchronizer_fault; do \
+	  bash tests/formal/request_clear.sh $(ECO_SRC) $$fault; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "[check-request-clear-fault] $$fault: exit $$status, no counterexample"; exit 1; fi; \
+	done; \
+	echo "[check-request-clear-fault] both planted faults gave counterexamples"
+
+# Assertion paths of the AHB reset through the clear arcs, at each corner on
+# the ECO's database and the views' parasitics
+RESET_PATHS_DIR := build/own-eco/reset_paths
+define reset_paths
+	@mkdir -p $(RESET_PATHS_DIR)
+	env SDC_FILE=$(ECO_SDC) RESET_PATHS_DB=$(1) RESET_PATHS_SPEF=$(2) RESET_PATHS_CORNER=$(3) \
+	  RESET_PATHS_REPORT=$(RESET_PATHS_DIR)/$(4)_$(3).txt $(OPENROAD_RUN) $(ECO_SCRIPTS)/reset_paths.tcl \
+	  > $(RESET_PATHS_DIR)/$(4)_$(3).log 2>&1
+endef
+
+.PHONY: check-reset-paths check-reset-paths-fault
+check-reset-paths: $(ECO_STAMPS)/views.pass
+	@for corner in slow fast; do \
+	  echo "[check-reset-paths] $$corner corner on $(ECO_FLOW)/final.odb"; \
+	  $(MAKE) --no-print-directory reset-paths-session RESET_PATHS_SESSION_DB=$(ECO_FLOW)/final.odb \
+	    RESET_PATHS_SESSION_SPEF=$(ECO_VIEWS)/$(DESIGN)_$$corner.spef RESET_PATHS_SESSION_CORNER=$$corner \
+	    RESET_PATHS_SESSION_NAME=eco || { cat $(RESET_PATHS_DIR)/eco_$$corner.txt; exit 1; }; \
+	  cat $(RESET_PATHS_DIR)/eco_$$corner.txt; \
+	done
+
+.PHONY: reset-paths-session
+reset-paths-session:
+	$(call reset_paths,$(RESET_PATHS_SESSION_DB),$(RESET_PATHS_SESSION_SPEF),$(RESET_PATHS_SESSION_CORNER),$(RESET_PATHS_SESSION_NAME))
+
+# The same report must fail on release 1.2's database, which has no clear
+# arcs, and on the ECO's with the request flop's clear delayed behind buffers
+check-reset-paths-fault: $(ECO_STAMPS)/views.pass
+	@echo "[check-reset-paths-fault] release 1.2's database, which ahb_reset_n reaches only at a D pin"
+	@if $(MAKE) --no-print-directory reset-paths-session RESET_PATHS_SESSION_DB=$(BUILD)/final.odb \
+	    RESET_PATHS_SESSION_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef RESET_PATHS_SESSION_CORNER=slow \
+	    RESET_PATHS_SESSION_NAME=base > /dev/null 2>&1; then \
+	  cat $(RESET_PATHS_DIR)/base_slow.txt; echo "[check-reset-paths-fault] the report passed release 1.2"; exit 1; fi
+	@grep "^FAIL" $(RESET_PATHS_DIR)/base_slow.txt
+	@grep -q "^FAIL no path from ahb_reset_n" $(RESET_PATHS_DIR)/base_slow.txt || \
+	  { echo "[check-reset-paths-fault] no 'no path' failure on release 1.2"; exit 1; }
+	@echo "[check-reset-paths-fault] the request flop's clear delayed by two buffers on the ECO's database"
+	env FAULT_DB=$(ECO_FLOW)/final.odb FAULT_DB_LATE_CLEAR=$(RESET_PATHS_DIR)/late_clear.odb \
+	  $(OPENROAD_RUN) eco/faults/late_request_clear.tcl > $(RESET_PATHS_DIR)/late_clear_fault.log 2>&1
+	@if $(MAKE) --no-print-directory reset-paths-session RESET_PATHS_SESSION_DB=$(RESET_PATHS_DIR)/late_clear.odb \
+	    RESET_PATHS_SESSION_SPEF=$(ECO_VIEWS)/$(DESIGN)_slow.spef RESET_PATHS_SESSION_CORNER=slow \
+	    RESET_PATHS_SESSION_NAME=late_clear > /dev/null 2>&1; then \
+	  cat $(RESET_PATHS_DIR)/late_clear_slow.txt; echo "[check-reset-paths-fault] the report passed a late clear"; exit 1; fi
+	@grep "^FAIL" $(RESET_PATHS_DIR)/late_clear_slow.txt
+	@grep -q "^FAIL the clear at .*arrives" $(RESET_PATHS_DIR)/late_clear_slow.txt || \
+	  { echo "[check-reset-paths-fault] no late-clear failure"; exit 1; }
+	@echo "[check-reset-paths-fault] both planted faults failed the report"

@@ -34,11 +34,52 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
+# Release 1.2's routed database, which the ECO edits
+# The AHB reset synchronizer's two stages and the bridge's request flop, scan
+# flops in release 1.2, are removed, and flops with an asynchronous clear of
+# the same registers take their places, each with a tie cell for its set
+# (and the first stage's D)
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ahb_reset_synchronizer.first_stage$*", "u_ahb_reset_synchronizer.second_stage$*", "request$*"]
+reason = "the AHB reset ECO replaces the synchronizer's stages and the request flop with flops that clear on ahb_reset_n"
+
+# Size of the ECO, from its edit list
+[[goal]]
+figure = "cells_removed"
+max = 3        # the synchronizer's two stages and the request flop
+
+[[goal]]
+figure = "cells_added"
+max = 6        # their three replacements and a tie cell for each
+
+[[goal]]
+figure = "cells_resized"
+max = 0        # no cell of release 1.2 changes size
+
+[[goal]]
+figure = "cells_moved"
+max = 0        # every cell of release 1.2 is held while the new cells are legalized
+
+[[goal]]
+figure = "nets_rerouted"
+max = 44       # 19 nets with a changed pin and room for as many neighbours, which the router may move to clear spacing at the new pins
+
 # Asynchronous inputs
+# The bridge's request flop clears on ahb_reset_n itself, ahead of the
+# synchronized reset, and its D is low at the release and the edge after it,
+# so the release cannot change it
+[[crossing]]
+scheme = "other"
+from = ["ahb_reset_n"]
+to = ["request"]
+reason = "the request flop's asynchronous clear; its input is low while the bridge is in reset, so its release needs no synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_reset_n", "ahb_reset_n"]
-reason = "asynchronous reset inputs, each through its own two-flop synchronizer"
+reason = "asynchronous reset inputs, each through its own two-flop synchronizer, which ahb_reset_n clears at once"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -307,11 +307,15 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach box [$wire getBoxes] {
-            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $m7_level} {
-                incr high_wires
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $m7_level} {
+            incr high_wires
         }
     }
 }
@@ -345,12 +349,27 @@ for {set index 0} {$index < [llength $scan_enable_nets]} {incr index} {
         }
     }
 }
+# Flops with an asynchronous clear have no scan twin in the kit, so those
+# that ahb_reset_n clears stay off the chains
+set reset_nets [list [[$block findBTerm ahb_reset_n] getNet]]
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+    foreach iterm [[lindex $reset_nets $index] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend reset_nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
 set plain {}
+set cleared {}
 set scan 0
 set loose {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|ASYNC_DFF|DH|DL)} $master]} {
+    if {[regexp {^DFFASRHQN} $master] && [[$inst findITerm RESETN] getNet] in $reset_nets} {
+        lappend cleared [$inst getName]
+    } elseif {[regexp {^DLL} $master] && [string match scan_lockup_* [$inst getName]]} {
+        continue
+    } elseif {[regexp {^(DFF|ASYNC_DFF|DH|DL)} $master]} {
         lappend plain [$inst getName]
     } elseif {[regexp {^SDF} $master]} {
         incr scan
@@ -362,7 +381,43 @@ foreach inst [$block getInsts] {
     }
 }
 verdict scan_flops [expr {[llength $plain] == 0 && $scan > 0 && [llength $loose] == 0}] \
-    "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $loose] SE pins off scan_enable"
+    "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $loose] SE pins off scan_enable,\
+    [llength $cleared] flops that ahb_reset_n clears"
+
+# Scan chains: every scan flop on one chain, and each domain's chains within
+# one flop of each other, on a database stitched after placement
+if {![info exists ::env(FLOORPLAN_CHAINS)] || $::env(FLOORPLAN_CHAINS) ne "1"} {
+    puts "NOTE scan_chains: not checked, since FLOORPLAN_CHAINS=1 is not set for a stitched database"
+} else {
+    source eco/scripts/chains.tcl
+    set on_chains 0
+    set problems {}
+    foreach kind {aon trace} {
+        set lengths {}
+        for {set index 0} {[$block findBTerm "scan_${kind}_in\[$index\]"] ne "NULL"} {incr index} {
+            if {[catch {llength [chain_flops [trace_chain "scan_${kind}_in\[$index\]"]]} length]} {
+                lappend problems "scan_${kind}_in\[$index\]: $length"
+                continue
+            }
+            lappend lengths $length
+            incr on_chains $length
+        }
+        if {[llength $lengths]} {
+            set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+            if {$spread > 1} {
+                lappend problems "$kind chains differ by $spread flops ([join $lengths {, }])"
+            }
+        } else {
+            lappend problems "no $kind chain"
+        }
+        set chain_lengths($kind) $lengths
+    }
+    if {$on_chains != $scan} {
+        lappend problems "$on_chains of $scan scan flops on chains"
+    }
+    verdict scan_chains [expr {[llength $problems] == 0}] "always-on [join $chain_lengths(aon) /],\
+        trace [join $chain_lengths(trace) /][expr {[llength $problems] ? "; [join $problems {; }]" : ""}]"
+}
 
 # Threshold voltages: SLVT on at most 32% of the cells
 set flavours [dict create R 0 L 0 SL 0]

@@ -50,5 +50,9 @@ check early signoff run "$config" --early "$placed" -j 6 --out "$out/early"
 check floorplan make check-floorplan PLACED_DB="$placed"
 check floorplan-fault make check-floorplan-fault PLACED_DB="$placed"
 
+# The ECO's configuration on the patched copy of the RTL and testbench
+check eco-source make eco-src
+check eco-function signoff run signoff/next_fetch_predictor_eco.toml --only lock,design,bench -j 6 --out "$out/eco"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
