@@ -95,7 +95,7 @@ for name in outline slvt insertion gates; do
     check "eco-$name" make "check-$name" "${eco_layout[@]}"
     check "eco-$name-fault" make "check-$name-fault" "${eco_layout[@]}"
 done
-eco_model=(BUILD=build/eco/flow VIEWS_DIR=build/eco/views SDC_FILE=build/eco/src/constraints/next_fetch_predictor.sdc
+eco_model=(FLOW_DIR=build/eco/flow VIEWS_DIR=build/eco/views SDC_FILE=build/eco/src/constraints/next_fetch_predictor.sdc
     MODEL_CHECK_DIR=build/own-eco/model)
 check eco-model make check-model "${eco_model[@]}"
 check eco-model-fault make check-model-fault "${eco_model[@]}"
