@@ -1,5 +1,8 @@
 # Formal proofs of the surviving mutants
 
+# The source root gives rtl/ and tb/, the repository itself or the patched
+# copy of an ECO; each run keeps its work in its own folder
+FORMAL_SOURCE  ?= .
 FORMAL_DIR     ?= build/own/formal
 FORMAL_SECONDS ?= 1800
 
@@ -48,7 +51,7 @@ formal-fill-s22: $(FILL_S22_TARGETS)
 
 # Make the mutant and fault copies of the RTL
 formal-copies:
-	@bash tests/formal/mutate.sh $(FORMAL_DIR)/rtl
+	@FORMAL_SOURCE=$(FORMAL_SOURCE) bash tests/formal/mutate.sh $(FORMAL_DIR)/rtl
 
 $(FORMAL_TARGETS) $(DOMAIN_TARGETS) $(FILL_S22_TARGETS): formal-%: formal-copies
-	@PROOF_SECONDS=$(FORMAL_SECONDS) bash tests/formal/prove.sh $* $(FORMAL_DIR)
+	@FORMAL_SOURCE=$(FORMAL_SOURCE) PROOF_SECONDS=$(FORMAL_SECONDS) bash tests/formal/prove.sh $* $(FORMAL_DIR)

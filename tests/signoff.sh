@@ -99,7 +99,7 @@ eco_model=(FLOW_DIR=build/eco/flow VIEWS_DIR=build/eco/views SDC_FILE=build/eco/
     MODEL_CHECK_DIR=build/own-eco/model)
 check eco-model make check-model "${eco_model[@]}"
 check eco-model-fault make check-model-fault "${eco_model[@]}"
-for name in control-x power-cycle scan-shift; do
+for name in control-x power-cycle scan-shift cell-models; do
     check "eco-$name" make "check-$name" "${eco_sim[@]}"
     check "eco-$name-fault" make "check-$name-fault" "${eco_sim[@]}"
 done

@@ -11,25 +11,17 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Take the wires off a set of nets and route them again globally
-# Their pins are connected again inside the incremental window, because the
-# edits were made in earlier sessions and the global router takes only nets
-# that change while the window is open.
-proc route_again {nets} {
+# Take the wires off a set of nets, which the detailed router then routes
+# again along their guides
+proc take_wires_off {nets} {
     global rerouted
-    global_route -start_incremental
     foreach net $nets {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $net
-        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
         dict set rerouted [$net getName] 1
     }
-    global_route -end_incremental
 }
 
 # Take the net of a pin that the router stopped on without an access point
@@ -54,66 +46,38 @@ proc stopped_pin_net {} {
     return [[$inst findITerm $term] getNet]
 }
 
-# Find the signal nets whose wires come within ECO_ROUTE_REACH of a marker
-# A marker that a round leaves can stand between two wires that the router
-# keeps in place, so the next round takes every wire around it off.
-proc nets_near_markers {report} {
-    global block dbu
-    set reach [expr {round($::env(ECO_ROUTE_REACH) * $dbu)}]
-    set boxes {}
-    foreach {x0 y0 x1 y1} [regexp -all -inline -- {-?[0-9.]+} [join [regexp -all -inline {bbox = \([^)]*\) - \([^)]*\)} \
-        [exec cat $report]]]] {
-        lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
-            [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
-    }
-    set nets [marker_nets $report]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" || $net in $nets} {
-            continue
-        }
-        set decoder [odb::dbWireDecoder]
-        $decoder begin [$net getWire]
-        set near 0
-        while {!$near && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
-                continue
-            }
-            lassign [$decoder getPoint] x y
-            foreach box $boxes {
-                lassign $box bx0 by0 bx1 by1
-                if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
-                    set near 1
-                    break
-                }
-            }
-        }
-        if {$near} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-# Route the touched nets
+# Take the wires off every signal and clock net, and route them all again
+# from fresh guides
+# Routed among release 1.2's wires, the touched nets left the same 15
+# markers at pins beside them after every round, whether the rounds took the
+# marked nets' wires off, every wire within 1.5 um, or moved the cells at the
+# markers. The new cells and nets need guides of their own too, and the
+# incremental global router of a new session routes no net whose pins stay
+# in their grid cells. Cells stay where they are.
 set rerouted [dict create]
-set nets {}
-foreach name [split [string trim [exec cat $flow_dir/eco_nets.txt]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+set touched [split [string trim [exec cat $flow_dir/eco_nets.txt]] \n]
+foreach name $touched {
+    if {[$block findNet $name] eq "NULL"} {
         error "touched net $name is not in the database"
     }
-    lappend nets $net
 }
-route_again $nets
+set nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $net
+    }
+}
+take_wires_off $nets
+pin_access
+global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations 30 -verbose
 set file [open $reports/eco_route.txt w]
-puts $file "nets touched by the edits: [llength $nets]"
+puts $file "nets touched by the edits: [llength $touched]"
+puts $file "nets routed again: [llength $nets]"
 
 # Route in detail, in rounds
-# The router can stop on a pin without an access point on a net that the ECO
-# did not touch; that net's wires come off and the round runs again. Markers
-# that a round leaves stand between a touched net and a neighbour whose old
-# wires the router keeps, so the next round routes the neighbours again too.
-# No cell moves.
+# The router can stop on a pin without an access point; that net's wires
+# come off and the round runs again. The nets at markers that a round leaves
+# are routed again in the next.
 for {set round 1} {1} {incr round} {
     set report $reports/eco_route_$round.rpt
     set stops 0
@@ -132,14 +96,13 @@ for {set round 1} {1} {incr round} {
     if {$markers == 0 || $round >= $::env(ECO_ROUTE_ROUNDS)} {
         break
     }
-    set neighbours [nets_near_markers $report]
-    puts $file "round $round: routing again [llength $neighbours] nets near the markers: [join [lmap net $neighbours {$net getName}]]"
-    route_again $neighbours
+    set marked [marker_nets $report]
+    puts $file "round $round: routing again [llength $marked] nets at the markers"
+    take_wires_off $marked
 }
 set unrouted [expr {![design_is_routed]}]
 check_antennas -report_file $reports/eco_antennas.rpt
 puts $file "markers: $markers, unrouted: $unrouted"
-puts $file "nets routed again: [dict size $rerouted]"
 set names [open $reports/eco_nets_rerouted.txt w]
 puts $names [join [lsort [dict keys $rerouted]] \n]
 close $names

@@ -6,11 +6,15 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:?usage: mutate.sh OUTPUT_DIR}
 mkdir -p "$out"
 
+# Copy from the RTL of the source root, the repository or a patched copy
+source_root=$(cd "$root" && cd "${FORMAL_SOURCE:-.}" && pwd)
+echo "mutate: RTL from $source_root/rtl"
+
 # Apply one sed edit to a copy and insist that it changed the file
 mutate() {
     local source=$1 target=$2 edit=$3
-    sed "$edit" "$root/rtl/$source" > "$out/$target.new"
-    if cmp -s "$root/rtl/$source" "$out/$target.new"; then
+    sed "$edit" "$source_root/rtl/$source" > "$out/$target.new"
+    if cmp -s "$source_root/rtl/$source" "$out/$target.new"; then
         echo "mutate: edit for $target matched nothing in rtl/$source" >&2
         rm -f "$out/$target.new"
         exit 1

@@ -9,7 +9,12 @@ limit=${PROOF_SECONDS:-1800}
 yosys=${YOSYS:-yosys}
 abc=${YOSYS_ABC:-yosys-abc}
 
-rtl=$root/rtl
+# Read rtl/ and tb/ from the source root, the repository or a patched copy
+source_root=$(cd "$root" && cd "${FORMAL_SOURCE:-.}" && pwd)
+rtl=$source_root/rtl
+macros=$source_root/tb/macros
+[ -f "$rtl/bank_arbiter.v" ] || { echo "[$name] FAIL: no trace domain RTL in $rtl"; exit 1; }
+echo "[$name] RTL from $rtl"
 mutants=$build/rtl
 work=$build/$name
 rm -rf "$work"
@@ -80,7 +85,7 @@ domain_side() {
     cat <<YS
 read_verilog -icells $cell
 read_verilog $domain_files $1
-read_verilog -lib $root/tb/macros/fakeram_256x128.v $rtl/trace_sweep.v
+read_verilog -lib $macros/fakeram_256x128.v $rtl/trace_sweep.v
 hierarchy -check -top trace_domain
 proc
 flatten
@@ -142,7 +147,7 @@ lookup_side() {
     cat <<YS
 read_verilog -icells $cell
 read_verilog $rtl/clock_gate.v $rtl/trace_select.v $rtl/trace_domain.v $rtl/trace_bank.v $1
-read_verilog -lib $root/tb/macros/fakeram_256x128.v $rtl/trace_sweep.v $rtl/fill_unit.v
+read_verilog -lib $macros/fakeram_256x128.v $rtl/trace_sweep.v $rtl/fill_unit.v
 hierarchy -check -top trace_domain
 proc
 flatten
@@ -286,7 +291,7 @@ case $name in
         case $name in bank_pair) expect=proved loose=0 ;; *) expect=failed loose=1 ;; esac
         {
             echo "read_verilog -formal -sv $root/tests/formal/sweep_bit.sv"
-            echo "read_verilog $rtl/trace_bank.v $root/tb/macros/fakeram_256x128.v"
+            echo "read_verilog $rtl/trace_bank.v $macros/fakeram_256x128.v"
             echo "hierarchy -check -top bank_pair -chparam LOOSE $loose"
             echo "proc"
             echo "flatten"

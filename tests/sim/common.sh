@@ -3,7 +3,12 @@
 set -uo pipefail
 
 kit_cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-sim_build=build/own/sim
+sim_build=${SIM_BUILD:-build/own/sim}
+
+# Take rtl/, tb/ and tests/cases/ from the source root, the repository or a
+# patched copy of it
+source_root=${SIM_SOURCE:-.}
+source_root=${source_root%/}
 
 # Print the verdict and leave
 pass() {

@@ -1,11 +1,25 @@
 #!/usr/bin/env python3
 """Icarus copy of the testbench"""
 
+import argparse
+import os
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("--cases", default="tests/cases")
+arguments = parser.parse_args()
+source, target = arguments.source, arguments.target
 text = open(source).read()
+
+# Point the test data reads at the given folder, since the simulation runs
+# from the repository whatever source root the bench comes from
+cases = os.path.abspath(arguments.cases)
+text, reads = re.subn(r'\$readmemh\("tests/cases/', f'$readmemh("{cases}/', text)
+if reads == 0:
+    sys.exit("icarus bench: no $readmemh of tests/cases/ found")
 
 # Rewrite bit and part selects of function results as casts of a shift,
 # which Icarus accepts and which keep the width and the single call
@@ -105,4 +119,5 @@ text, structs = re.subn(r"\btypedef struct \{", "typedef struct packed {", text)
 
 open(target, "w").write(f"// Icarus copy of {source}, written by tests/sim/icarus_bench.py\n" + text)
 print(f"icarus bench: {selects} selects, {structs} struct, {cases} test name case, {conditionals} string "
-      f"conditional and {hoisted_count} declarations rewritten into {target}")
+      f"conditional and {hoisted_count} declarations rewritten into {target}, {reads} test data files read "
+      f"from {arguments.cases}")

@@ -363,7 +363,8 @@ def write_chains(arguments):
               f"latches, {inversions} inversions, {clamps} clamps")
 
     # Compare with the stitching stage's own chain report
-    problems = compare_report(chains, arguments.report)
+    problems = flop_census(modules, arguments.design, chains)
+    problems += compare_report(chains, arguments.report)
     for problem in problems:
         print(f"netlist: {problem}")
     if problems:
@@ -385,6 +386,35 @@ def write_chains(arguments):
     out.write(f"    chain_is_trace = chain >= {sum(1 for chain in chains if chain[0] == 'aon')};\n")
     out.write("  end\nendfunction\n")
     out.close()
+
+
+# Every scan flop on exactly one chain; other flops, such as those with an
+# asynchronous clear, which the kit has in no scan version, are listed
+def flop_census(modules, design, chains):
+    chained = {}
+    for chain in chains:
+        for name in chain[2]:
+            chained[name] = chained.get(name, 0) + 1
+    problems = [f"{name} is on {count} chains" for name, count in sorted(chained.items()) if count > 1]
+    scan = 0
+    unchained = {}
+    for instance, path, _ in walk(modules, top_module(modules, design), [], False):
+        if not instance.cell.startswith(("SDF", "DFF")):
+            continue
+        name = ".".join(path)
+        if instance.cell.startswith("SDF"):
+            scan += 1
+            if name not in chained:
+                problems.append(f"scan flop {name} ({instance.cell}) is on no chain")
+        else:
+            unchained.setdefault(instance.cell, []).append(name)
+    print(f"netlist: {scan} scan flops, {len(chained)} of them on the chains")
+    for cell, names in sorted(unchained.items()):
+        shown = ", ".join(names[:6]) + (f" and {len(names) - 6} more" if len(names) > 6 else "")
+        print(f"netlist: {len(names)} {cell} off the chains, not a scan cell: {shown}")
+    if not unchained:
+        print("netlist: no flop off the chains")
+    return problems
 
 
 def compare_report(chains, report):

@@ -8,13 +8,14 @@ check=check-scan-shift
 [ "$mode" = fault ] && check=check-scan-shift-fault
 source tests/sim/common.sh
 
-report=build/flow/reports/scan_chains.txt
+report=${SCAN_REPORT:-build/flow/reports/scan_chains.txt}
+macros=$source_root/tb/macros
 need_tool iverilog vvp python3
-need_file "$netlist" "$report" tests/sim/scan_shift_tb.v tb/macros/fakeram_256x128.v tb/macros/fakeram_256x64.v \
+need_file "$netlist" "$report" tests/sim/scan_shift_tb.v "$macros/fakeram_256x128.v" "$macros/fakeram_256x64.v" \
     "$kit_cells/empty.v"
 work=$sim_build/$check
 mkdir -p "$work"
-progress "netlist $netlist"
+progress "netlist $netlist, chain report $report, memory models from $macros"
 tests/sim/cell_models.sh "$kit_cells" "$work/cells" || fail "cell models not written"
 
 # Trace the chains, write the forces and run the shift; sets outcome to the
@@ -25,14 +26,15 @@ run_shift() {
     if ! python3 tests/sim/netlist.py chains "$netlist" --report "$report" --output "$run/scan_chains.vh" \
         > "$run/chains.log"; then
         cat "$run/chains.log"
-        outcome="chain trace: $(grep -m 1 -E "trace failed|missing|traced|no chain report" "$run/chains.log")"
+        outcome="chain trace: $(grep -m 1 -E "trace failed|missing|traced|no chain report|on no chain|on [0-9]+ chains" \
+            "$run/chains.log")"
         return 1
     fi
     cat "$run/chains.log"
     python3 tests/sim/netlist.py power "$netlist" --prefix scan_shift_tb.dut --output "$run/power_off.vh" ||
         fail "the netlist query failed"
     compile "$run/compile.log" -I "$run" -o "$run/scan_shift.vvp" -s scan_shift_tb tests/sim/scan_shift_tb.v \
-        "$netlist" tb/macros/fakeram_256x128.v tb/macros/fakeram_256x64.v "$work"/cells/*.v
+        "$netlist" "$macros/fakeram_256x128.v" "$macros/fakeram_256x64.v" "$work"/cells/*.v
     simulate 900 "$run/simulation.log" "$run/scan_shift.vvp"
     grep -E "^(scan shift|SCAN|FIGURE)" "$run/simulation.log"
     if ! grep -q "^SCAN PASS" "$run/simulation.log"; then
@@ -41,7 +43,8 @@ run_shift() {
         return 1
     fi
     figure shifts shifts "$run/simulation.log"
-    outcome="12 chains shifted $shifts bits each with the trace domain on, off (trace outputs clamped to 0) and back on, lengths traced in the netlist and equal to $report, $seconds s"
+    unchained=$(sed -n 's/^netlist: \([0-9]* [A-Za-z0-9_]*\) off the chains.*/\1/p' "$run/chains.log" | paste -sd, -)
+    outcome="12 chains shifted $shifts bits each with the trace domain on, off (trace outputs clamped to 0) and back on, lengths traced in the netlist and equal to $report, ${unchained:-no} non-scan flops off the chains, $seconds s"
     return 0
 }
 
