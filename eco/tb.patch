@@ -8,7 +8,7 @@
    bit reset_low_before = 1'b0;
  
 +  // Responses in order of completion, kept while log_responses is set
-+  typedef struct {
++  typedef struct packed {
 +    logic [11:0] address;
 +    bit write;
 +    bit aborted;
@@ -18,7 +18,7 @@
 +    longint address_edge;
 +    longint end_edge;
 +  } ahb_response_t;
-+  ahb_response_t ahb_responses[$];
++  logic [206:0] ahb_responses[$];
 +  bit log_responses = 1'b0;
 +  logic [11:0] data_address = '0;
 +  longint data_address_edge = 0;
