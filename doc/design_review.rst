@@ -263,10 +263,11 @@ that show the order of events, not the kit's.
        fail, and no tool merges a netlist into a placed database.
      - serious
      - The ECO is a scripted edit of the routed database. Named cells are
-       removed and added, named nets reconnected, only the new cells
-       legalized and only the touched nets routed again. The patched RTL,
-       synthesized again, is the reference for equivalence, and the goals
-       come from the edit list.
+       removed and added, named nets reconnected and only the new cells
+       legalized. The touched nets alone left router markers at neighbouring
+       pins, so every signal net and the touched clock nets are routed
+       again, no cell moving. The patched RTL, synthesized again, is the
+       reference for equivalence, and the goals come from the edit list.
      - The ECO's sign-off configuration: frozen, equiv and goals (cells
        added, removed and moved, nets rerouted)
    * - DR-25
@@ -289,7 +290,8 @@ that show the order of events, not the kit's.
      - The ECO's reset-path report sets the variable, reports those paths
        and fails when it finds none.
      - The reset-path report on the ECO's database, and its failure on
-       release 1.2's routed database (no path), which must be seen once
+       release 1.2's routed database (no path), by ``make
+       check-reset-paths-fault``
    * - DR-27
      - With the request output masked by the synchronized reset, a fall of
        ``ahb_reset_n`` 20 ps before an edge reaches the request flop's D
@@ -299,8 +301,9 @@ that show the order of events, not the kit's.
      - serious
      - No mask. The request flop is itself a non-scan ``DFFASRHQNx1``
        cleared by ``ahb_reset_n`` directly, whose wire is faster than any
-       path through the synchronizer. Its recovery and removal are false
-       paths because its D is low in reset.
+       path through the synchronizer. Its removal check is a false path
+       because its D is low in reset (proved by ``make check-request-clear``),
+       and its recovery keeps the reset inputs' bound.
      - The reset-path report's comparison of the pin's path to the request
        flop's clear with its paths into the bridge; crossings check of the
        ECO's configuration

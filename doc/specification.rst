@@ -866,14 +866,27 @@ A fresh synthesis of the patched RTL would differ from the routed netlist
 almost everywhere, with no scan chains, clock tree or repair buffers and new
 cell names, and no tool merges a netlist into a placed database. The ECO is
 therefore a scripted edit of the routed database (``eco/scripts/``). It
-removes the three scan flops, adds the three ``DFFASRHQNx1`` flops with their
-tie cells and output inverters, and reconnects the reset, request and scan
-nets. Flops are moved between the always-on chains so that those chains stay
+takes the three scan flops off their chains and removes them, adds the three
+``DFFASRHQNx1`` flops with a tie cell each (for the set, and for the first
+stage's D), and reconnects the reset, request and scan nets. The flops keep
+the output nets of the flops that they replace, so no inverter is added.
+Two flops move from longer always-on chains into the chain that lost the
+three, between two flops of the same clock close by, so that the chains stay
 within one flop of each other. Only the new cells are legalized, with every
-other cell locked, and only the touched nets are routed again, before the
-database is filled and extracted. The patched RTL, synthesized again, is the
-reference against which sign-off's equivalence check proves the edited
-netlist.
+other cell locked.
+
+The touched nets cannot be routed alone. Routed among release 1.2's wires,
+with the old guides, the fresh guides of a new global route, or the cells at
+the markers moved apart, they left the same 15 router markers at pins beside
+them every time. The database also keeps release 1.2's global guides, which
+cover the old pins only, and the incremental global router of a new session
+routes again no net whose pins stay in their grid cells. The ECO therefore
+takes the wires off every signal net and the touched clock nets, routes them
+globally from fresh guides and then in detail, with no cell moved. The other
+clock nets keep their wires, because routing them again too moved a port
+register of ``core_clk`` 4 ps later. The database is then filled and
+extracted. The patched RTL, synthesized again, is the reference against
+which sign-off's equivalence check proves the edited netlist.
 
 The ECO has its own sign-off configuration,
 ``signoff/next_fetch_predictor_eco.toml``, with the same locked limits and

@@ -88,8 +88,16 @@ $(ECO_FLOW)/place.odb: $(ECO_STAMPS)/place.hash
 $(ECO_STAMPS)/route.hash: $(ECO_FLOW)/place.odb FORCE
 	$(call stamp,eco_route $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/place.odb $(ECO_SDC) $(ECO_SCRIPTS)/route.tcl $(COMMON_TCL))
 
-$(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/route.hash
+$(ECO_FLOW)/routed.odb: $(ECO_STAMPS)/route.hash
 	$(call eco_step,route,$(ECO_SDC),$(ECO_SCRIPTS)/route.tcl)
+
+# Repair of any pin that the routed wires put over its slew or capacitance limit
+$(ECO_STAMPS)/repair.hash: $(ECO_FLOW)/routed.odb FORCE
+	$(call stamp,eco_repair $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/routed.odb $(ECO_FLOW)/routed.spef $(ECO_SDC) \
+	  $(ECO_SCRIPTS)/repair.tcl $(COMMON_TCL))
+
+$(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/repair.hash
+	$(call eco_step,repair,$(ECO_SDC),$(ECO_SCRIPTS)/repair.tcl)
 
 eco: $(ECO_FLOW)/eco.odb
 

@@ -52,7 +52,7 @@ max = 3        # the synchronizer's two stages and the request flop
 
 [[goal]]
 figure = "cells_added"
-max = 6        # their three replacements and a tie cell for each
+max = 8        # their three replacements and a tie cell for each, and a buffer for each pin that the routed wires put over its capacitance limit (one on a trial, u_trace_domain/_17705_/Y at 23.15 fF against 23.04 fF)
 
 [[goal]]
 figure = "cells_resized"

@@ -128,12 +128,12 @@ if {$markers > 0 || $unrouted} {
 }
 
 # Extract and time the routed ECO
-write_db $flow_dir/eco.odb
+write_db $flow_dir/routed.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
+write_spef $flow_dir/routed.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco.spef
+    read_spef -corner $corner $flow_dir/routed.spef
 }
 reread_constraints
 report_slack $file "ECO routed, extracted"
