@@ -49,7 +49,7 @@ ECO_ROUTE_ROUNDS        ?= 3
 ECO_PLACE_PADDING       ?= 2
 ECO_ROUTE_SETTINGS := $(call settings_of,ECO_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS)
 ECO_OPENROAD = env FLOW_DIR=$(ECO_FLOW) ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_BASE_DB=$(ECO_BASE_DB) \
-  ECO_CLEAR_FLOP=$(ECO_CLEAR_FLOP) ECO_ROUTE_LOG=$(ECO_FLOW)/logs/route.log \
+  ECO_CLEAR_FLOP=$(ECO_CLEAR_FLOP) ECO_ROUTE_LOG=$(ECO_FLOW)/logs/route.log ECO_REPAIR_LOG=$(ECO_FLOW)/logs/repair.log \
   ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
   ECO_PLACE_PADDING=$(ECO_PLACE_PADDING) $(OPENROAD_RUN)
 
@@ -86,7 +86,8 @@ $(ECO_FLOW)/place.odb: $(ECO_STAMPS)/place.hash
 	$(call eco_step,place,$(ECO_SDC),$(ECO_SCRIPTS)/place.tcl)
 
 $(ECO_STAMPS)/route.hash: $(ECO_FLOW)/place.odb FORCE
-	$(call stamp,eco_route $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/place.odb $(ECO_SDC) $(ECO_SCRIPTS)/route.tcl $(COMMON_TCL))
+	$(call stamp,eco_route $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/place.odb $(ECO_SDC) $(ECO_SCRIPTS)/route.tcl \
+	  $(ECO_SCRIPTS)/routing.tcl $(COMMON_TCL))
 
 $(ECO_FLOW)/routed.odb: $(ECO_STAMPS)/route.hash
 	$(call eco_step,route,$(ECO_SDC),$(ECO_SCRIPTS)/route.tcl)
@@ -94,7 +95,7 @@ $(ECO_FLOW)/routed.odb: $(ECO_STAMPS)/route.hash
 # Repair of any pin that the routed wires put over its slew or capacitance limit
 $(ECO_STAMPS)/repair.hash: $(ECO_FLOW)/routed.odb FORCE
 	$(call stamp,eco_repair $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/routed.odb $(ECO_FLOW)/routed.spef $(ECO_SDC) \
-	  $(ECO_SCRIPTS)/repair.tcl $(COMMON_TCL))
+	  $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/routing.tcl $(COMMON_TCL))
 
 $(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/repair.hash
 	$(call eco_step,repair,$(ECO_SDC),$(ECO_SCRIPTS)/repair.tcl)

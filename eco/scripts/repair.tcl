@@ -3,6 +3,7 @@ set input $::env(FLOW_DIR)/routed.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/domain.tcl
+source $::env(ECO_SCRIPTS)/routing.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/routed.spef
@@ -25,7 +26,7 @@ set test_ports [get_ports {scan_enable test_mode}]
 unset_case_analysis $test_ports
 set before_count [violations]
 puts $file "pins over a slew or capacitance limit on the routed wires: $before_count"
-report_check_types -max_slew -max_capacitance -violators -verbose > $reports/eco_repair_before.txt
+report_check_types -max_slew -max_capacitance -verbose -max_count 5 > $reports/eco_repair_before.txt
 
 # Keep the routed database where no pin is over its limit
 if {$before_count == 0} {
@@ -95,7 +96,11 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $reports/eco_repair_congestion.rpt -congestion_iterations 30 -verbose
 set report $reports/eco_repair_route.rpt
-detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+set retried [dict create]
+detailed_route_retrying $report $::env(ECO_REPAIR_LOG) retried
+if {[dict size $retried]} {
+    puts $file "nets routed again after the router stopped at a pin: [join [dict keys $retried] {, }]"
+}
 set markers [route_markers $report]
 set unrouted [expr {![design_is_routed]}]
 puts $file "markers: $markers, unrouted: $unrouted"
@@ -116,7 +121,7 @@ foreach corner {slow fast} {
 reread_constraints
 unset_case_analysis $test_ports
 puts $file "pins over a slew or capacitance limit after the repair: [violations]"
-report_check_types -max_slew -max_capacitance -violators -verbose > $reports/eco_repair_after.txt
+report_check_types -max_slew -max_capacitance -verbose -max_count 5 > $reports/eco_repair_after.txt
 set_case_analysis 0 $test_ports
 report_slack $file "ECO repaired, routed again, extracted"
 close $file

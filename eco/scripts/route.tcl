@@ -3,6 +3,7 @@ set input $::env(FLOW_DIR)/place.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/domain.tcl
+source $::env(ECO_SCRIPTS)/routing.tcl
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
@@ -24,27 +25,6 @@ proc take_wires_off {nets} {
     }
 }
 
-# Take the net of a pin that the router stopped on without an access point
-# (DRT-1231), which it reports only in the log
-proc stopped_pin_net {} {
-    global block
-    set log $::env(ECO_ROUTE_LOG)
-    if {![file exists $log]} {
-        return ""
-    }
-    set file [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {![llength $pins]} {
-        return ""
-    }
-    regexp {^(.*)/([^/]+)$} [lindex $pins end] -> inst_name term
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
-        return ""
-    }
-    return [[$inst findITerm $term] getNet]
-}
 
 # Take the wires off every signal net and the touched clock nets, and route
 # them again from fresh guides
@@ -83,22 +63,10 @@ puts $file "nets touched by the edits: [llength $touched]"
 puts $file "nets routed again: [llength $nets], clock nets kept: [llength $clock_nets]"
 
 # Route in detail, in rounds
-# The router can stop on a pin without an access point; that net's wires
-# come off and the round runs again. The nets at markers that a round leaves
-# are routed again in the next.
+# The nets at markers that a round leaves are routed again in the next.
 for {set round 1} {1} {incr round} {
     set report $reports/eco_route_$round.rpt
-    set stops 0
-    while {[catch {detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} result]} {
-        set net [stopped_pin_net]
-        if {[incr stops] > 3 || $net eq "" || $net eq "NULL" || [$net getWire] eq "NULL"} {
-            close $file
-            error "detailed routing stopped: $result"
-        }
-        puts $file "round $round: the router stopped on a pin of [$net getName] without an access point; its wires taken off"
-        odb::dbWire_destroy [$net getWire]
-        dict set rerouted [$net getName] 1
-    }
+    detailed_route_retrying $report $::env(ECO_ROUTE_LOG) rerouted
     set markers [route_markers $report]
     puts $file "round $round: $markers markers"
     if {$markers == 0 || $round >= $::env(ECO_ROUTE_ROUNDS)} {
