@@ -26,16 +26,16 @@ proc take_wires_off {nets} {
 }
 
 
-# Take the wires off every signal net and the touched clock nets, and route
-# them again from fresh guides
+# Take the wires off every signal and clock net, and route them all again
+# from fresh guides
 # Routed among release 1.2's wires, the touched nets left the same 15
 # markers at pins beside them after every round, whether the rounds took the
 # marked nets' wires off, every wire within 1.5 um, or moved the cells at the
 # markers. The new cells and nets need guides of their own too, and the
 # incremental global router of a new session routes no net whose pins stay
-# in their grid cells. The other clock nets keep their wires, since routing
-# them again moved a port register of core_clk 4 ps later. Cells stay where
-# they are.
+# in their grid cells. A trial that kept the untouched clock nets' wires left
+# a data pin 0.5% over its capacitance limit, which a repair routed among
+# the other wires could not clear. Cells stay where they are.
 set rerouted [dict create]
 set touched [split [string trim [exec cat $flow_dir/eco_nets.txt]] \n]
 foreach name $touched {
@@ -44,15 +44,9 @@ foreach name $touched {
     }
 }
 set nets {}
-set clock_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    if {[$net getSigType] eq "SIGNAL" || [$net getName] in $touched} {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
         lappend nets $net
-    } else {
-        lappend clock_nets $net
     }
 }
 take_wires_off $nets
@@ -60,7 +54,7 @@ pin_access
 global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations 30 -verbose
 set file [open $reports/eco_route.txt w]
 puts $file "nets touched by the edits: [llength $touched]"
-puts $file "nets routed again: [llength $nets], clock nets kept: [llength $clock_nets]"
+puts $file "nets routed again: [llength $nets]"
 
 # Route in detail, in rounds
 # The nets at markers that a round leaves are routed again in the next.
@@ -75,13 +69,6 @@ for {set round 1} {1} {incr round} {
     set marked [marker_nets $report]
     puts $file "round $round: routing again [llength $marked] nets at the markers"
     take_wires_off $marked
-    # Route the kept clock nets again too after a first round with markers,
-    # as a routing of every net from fresh guides left none on a trial
-    if {$round == 1} {
-        puts $file "round $round: the clock nets' wires come off too"
-        take_wires_off $clock_nets
-        global_route -congestion_report_file $reports/eco_congestion_clocks.rpt -congestion_iterations 30 -verbose
-    }
 }
 set unrouted [expr {![design_is_routed]}]
 check_antennas -report_file $reports/eco_antennas.rpt
