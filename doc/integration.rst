@@ -17,8 +17,8 @@ the run it comes from. Run 14 is the release run of release 1.0, a clean
 every view described here.
 
 Release 1.3 changes only the AHB reset, as a functional ECO on release 1.2's
-routed database (run 21). The figures in this guide are release 1.2's until
-the ECO's own sign-off run gives them.
+routed database (run 21). The figures in this guide are release 1.2's from
+run 21, and the table of figures below adds the ECO's from run 22.
 
 Views
 -----
@@ -406,6 +406,10 @@ of which other logic        5.6 mW     run 21
 power, trace isolated       72.1 mW    run 21  bench run ``test=isolation``
 setup slack, SS             +12.2 ps   run 21  func_on and func_iso; shift met
 hold slack, FF              +5.6 ps    run 21  every mode
+power, peak workload        74.9 mW    run 22  the ECO, typical corner, func_on
+setup slack, SS             +16.7 ps   run 22  the ECO, func_on and func_iso
+hold slack, FF              +6.4 ps    run 22  the ECO, every mode
+port skew, SS               50.3 ps    run 22  the ECO; limit 55.55 ps
 ==========================  =========  ======  ======================================
 
 The items below are known and open.

@@ -208,3 +208,12 @@ the figure.
      - 0
      - 0 router markers, no judged DRC marker
      - 31,724 cells at synthesis, 38,441 placed, 74.89 mW at peak
+   * - 22 release run 1.3, the AHB reset ECO
+     - 37b65d1
+     - sign-off of release 1.2 (SIGNOFF PASS) and of the ECO
+     - +16.7 (SS)
+     - 0.0
+     - +6.4 (FF)
+     - 0
+     - 0 router markers after 10 iterations of the ECO's full reroute
+     - 6 cells added, 3 removed, 0 moved, 30,858 nets rerouted; port skew 50.3 ps (goal 50, pending)

@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Routed and filled database of run 21, release 1.2, supply meshes hidden](runs/final.png)
+![Routed and filled database of the ECO in run 22, release 1.3, supply meshes hidden](runs/final.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -29,13 +29,44 @@ that calls for it in its commit message.
 
 ## Release status
 
+Release 1.3 is an ECO of release 1.2, commit `37b65d1`, from run 22
+(`runs/22_release_1_3.rst`), one `RECORD=1 THREADS=10 make signoff` in a
+fresh clone. In that run release 1.2's configuration ended in SIGNOFF PASS
+and the ECO reached its views with every own check run so far passing; the
+ECO's own sign-off verdict is recorded in the run record as it ended. Its
+one known miss is the port skew goal (50.3 ps at SS against 50 ps, the
+limit of 55.55 ps met), pending, so the ECO is not signed off with SIGNOFF
+PASS.
+
+Release 1.3 fixes a fault of release 1.2's AHB reset. There the bridge
+entered reset two `ahb_clk` edges after `ahb_reset_n` fell, and in those
+edges it could still raise a write's request with the `ahb_hwdata` that the
+fabric drives in its own reset, which the register file then wrote. In 1.3
+the AHB reset synchronizer clears at once on `ahb_reset_n` and releases on
+the clock (two `DFFASRHQNx1` flops), and the bridge's request flop clears on
+the pin itself, so from the first edge of the reset the bridge takes no
+address phase, raises no request and captures no write data
+(`doc/interface.rst`, section AHB reset; `ahb_reset_n` must stay low for at
+least one `ahb_clk` period). The bench test `ahb_reset_window` drives the
+case and fails on release 1.2. The change is a scripted edit of release
+1.2's routed database (`eco/`): the three scan flops leave the chains and
+are replaced, two flops move between chains to keep them balanced, the six
+new cells are legalized with every other cell held, and every net is routed
+again from fresh guides, since routing the touched nets alone among the old
+wires left router markers that no repair round cleared. Its sign-off
+configuration, `signoff/next_fetch_predictor_eco.toml`, holds it to release
+1.2's database (ports, pins, outline, placement and clock tree, the six
+cells added and three removed as exceptions) and proves its netlist equal
+to the patched RTL resynthesized. The ECO's own reset-path report times the
+assertion through the clear arcs, which sign-off's timing does not.
+
 Release 1.2 is commit `54fbe1b`, from run 21 (`runs/21_release_1_2.rst`):
 one `RECORD=1 THREADS=10 make signoff` in a fresh clone of that commit with
 an empty build folder. It ended in **SIGNOFF PASS** (28 passed), every own
 check passed and caught its planted fault, and every mutant proof held. The
 only pending row is the floorplan check's utilization, which stays open
-because the outline is fixed at RTL freeze. Every figure below comes from
-run 21 unless it names another run.
+because the outline is fixed at RTL freeze. To rebuild release 1.2 alone, check out `54fbe1b` and run `make signoff`;
+`make signoff` at release 1.3 rebuilds it too, before the ECO.
 
 Release 1.2 closes release 1.1's misses at their causes. The flow now builds
 the core clock's trees itself, with leaves at clusters of registers, branches
@@ -74,6 +105,21 @@ between machines at a fixed thread count (+11.5 ps at SS in run 15 against
 
 ### Open items
 
+- The ECO's port skew is 50.3 ps at SS against the 50 ps goal (limit
+  55.55 ps, met), as routing every net again put
+  `u_ftq.head_target1_q[6]` 4 ps later than in release 1.2 (pending). A
+  trial that kept the untouched clock nets' wires met the goal but left a
+  data pin 0.5% over its capacitance limit, and the repair of that pin,
+  routed among the other wires, left router markers. The ECO's repair step
+  after routing is therefore untested to completion.
+- The router, given the ECO's touched nets alone among release 1.2's wires,
+  kept 15 markers at neighbouring pins in every round (`runs/22_release_1_3.rst`),
+  so the ECO routes every net again (30,858 of 39,941 nets rerouted).
+- A core port's transfer taken in the two edges before the core's
+  synchronized reset leaves no effect past the reset, by reading of the RTL
+  (`doc/specification.rst`, section Core reset); no bench test drives a
+  redirect in those two edges.
+
 - The floorplan check's utilization is 51.5% against 54% within 2%, as the
   outline stays fixed while gating took the enable muxes off (pending).
 - Hold at the fast corner is thin: +5.6 ps in run 21 (+7.0 ps in run 18).
@@ -104,27 +150,27 @@ Figures that rest on the SRAM models (timing, power and drop) are
 estimates, because the fakeram macros have typical-only timing views and no
 power model.
 
-| Target | Limit | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
-|---|---|---|---|---|---|
-| Throughput | at most 2.0 cycles per trace | 2.0 | 2.0 | 2.0 | bench `test=workload` under `signoff` |
-| Redirect to prediction | at most 6 cycles | 4 | 4 | 4 | bench `test=redirect,paths` |
-| Trace predictions after power-good | at most 300 cycles | 278 | 278 | 278 | bench `test=power_cycle`, `make check-power-cycle` |
-| Size | about 50,000 instances (estimate) | 31,724 cells at synthesis, 38,441 placed cells (fill, decap and taps aside) | 31,724 and 42,795 | 40,376 and 46,129 | `signoff`, `make check-slvt` |
-| Power at the peak workload (goal) | at most 77.5 mW | 74.89 mW, 62.64 mW of it the SRAM estimate | 74.06 mW | 80.34 mW | `signoff`, `make power-groups` |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +12.2 ps in func_on and func_iso; shift met | +12.7 ps | +13.6 ps | `signoff` |
-| Hold slack, FF | 0 | +5.6 ps | +7.0 ps | +8.2 ps | `signoff` |
-| Port skew at port registers (goal 50 ps) | 5% of the period (55.55 ps) | 46.5 ps at SS, 36.1 ps at TT, 30.6 ps at FF | 55.47, 55.20 and **55.70 ps (miss)** | 46.3, 34.6 and 28.4 ps | `signoff` |
-| Clock slew at TT (goal 54 ps) | 60 ps | 42.5 ps | **66.9 ps on 7 pins (miss)** | met | `signoff` |
-| Pin capacitance | Liberty limits | 95.6% of its limit at worst | **one data pin 0.4% over (miss)** | met | `signoff` |
-| Outline | about 2:1 at 54% | 258.768 x 129.6 um core, fixed at RTL freeze; **51.5% with the synthesized cells (open, pending)** | the same | 53.9% and 56.4% | `make check-floorplan`, `make check-outline`, `signoff` goals |
-| SLVT share | at most 32% of cells | 1.8% (692 of 38,441) | 1.3% | 1.0% | `make check-slvt` |
-| Core clock insertion delay | at most 350 ps | 290.4 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 331.6 ps | 305.4 ps | `make check-insertion` |
-| Gate levels on a register's clock path | at most 1 | 1 (5,057 registers), 0 (852) | the same | 1 | clock tree report, `make check-gates` |
-| Gating setup and hold at ENA | 0 | +59.2 ps at SS, +90.7 ps at FF, func_on and func_iso | +90.2 and +90.3 ps | one gate | `make gating` |
-| Static IR drop at peak | at most 2.4% per rail | VSS 2.32%, VDD 1.16%, VDD_TRACE 0.85% (estimate) | 2.16, 1.03 and 1.01% | 1.94, 1.01 and 0.89% | `signoff` |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 8, 22 and 93 proved equal by `make formal-mutants` | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | `signoff`, `make formal-mutants` |
-| Line and branch coverage | 90% | 98.8% of lines, 98.8% of branches | the same | 98.4% and 98.8% | `signoff` |
-| Timing model against the block | within 3 ps a port | 0.0 ps at every compared port | **outputs up to 5.2 ps optimistic (miss)** | within 2.4 ps | `make check-model` |
+| Target | Limit | Release 1.3, run 22 | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
+|---|---|---|---|---|---|---|
+| Throughput | at most 2.0 cycles per trace | 2.0 | 2.0 | 2.0 | 2.0 | bench `test=workload` under `signoff` |
+| Redirect to prediction | at most 6 cycles | 4 | 4 | 4 | 4 | bench `test=redirect,paths` |
+| Trace predictions after power-good | at most 300 cycles | 278 | 278 | 278 | 278 | bench `test=power_cycle`, `make check-power-cycle` |
+| Size | about 50,000 instances (estimate) | 31,961 cells at synthesis of the patched RTL, 38,444 placed cells | 31,724 cells at synthesis, 38,441 placed cells (fill, decap and taps aside) | 31,724 and 42,795 | 40,376 and 46,129 | `signoff`, `make check-slvt` |
+| Power at the peak workload (goal) | at most 77.5 mW | 74.87 mW, 62.64 mW of it the SRAM estimate | 74.89 mW, 62.64 mW of it the SRAM estimate | 74.06 mW | 80.34 mW | `signoff`, `make power-groups` |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +16.7 ps in func_on and func_iso; shift met | +12.2 ps in func_on and func_iso; shift met | +12.7 ps | +13.6 ps | `signoff` |
+| Hold slack, FF | 0 | +6.4 ps | +5.6 ps | +7.0 ps | +8.2 ps | `signoff` |
+| Port skew at port registers (goal 50 ps) | 5% of the period (55.55 ps) | **50.3 ps at SS (goal miss, pending)**, 40.0 ps at TT, 34.4 ps at FF | 46.5 ps at SS, 36.1 ps at TT, 30.6 ps at FF | 55.47, 55.20 and **55.70 ps (miss)** | 46.3, 34.6 and 28.4 ps | `signoff` |
+| Clock slew at TT (goal 54 ps) | 60 ps | 38.6 ps | 42.5 ps | **66.9 ps on 7 pins (miss)** | met | `signoff` |
+| Pin capacitance | Liberty limits | 97.5% of its limit at worst | 95.6% of its limit at worst | **one data pin 0.4% over (miss)** | met | `signoff` |
+| Outline | about 2:1 at 54% | the same | 258.768 x 129.6 um core, fixed at RTL freeze; **51.5% with the synthesized cells (open, pending)** | the same | 53.9% and 56.4% | `make check-floorplan`, `make check-outline`, `signoff` goals |
+| SLVT share | at most 32% of cells | 1.8% (692 of 38,444) | 1.8% (692 of 38,441) | 1.3% | 1.0% | `make check-slvt` |
+| Core clock insertion delay | at most 350 ps | 289.6 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 290.4 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 331.6 ps | 305.4 ps | `make check-insertion` |
+| Gate levels on a register's clock path | at most 1 | the same | 1 (5,057 registers), 0 (852) | the same | 1 | clock tree report, `make check-gates` |
+| Gating setup and hold at ENA | 0 | +55.5 ps at SS, +91.7 ps at FF, func_on and func_iso | +59.2 ps at SS, +90.7 ps at FF, func_on and func_iso | +90.2 and +90.3 ps | one gate | `make gating` |
+| Static IR drop at peak | at most 2.4% per rail | VSS 2.31%, VDD 1.14%, VDD_TRACE 0.85% (estimate) | VSS 2.32%, VDD 1.16%, VDD_TRACE 0.85% (estimate) | 2.16, 1.03 and 1.01% | 1.94, 1.01 and 0.89% | `signoff` |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 on the patched RTL and bench | 28 of 30, 19 of 20; survivors 8, 22 and 93 proved equal by `make formal-mutants` | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | `signoff`, `make formal-mutants` |
+| Line and branch coverage | 90% | 99.0% of lines, 98.8% of branches | 98.8% of lines, 98.8% of branches | the same | 98.4% and 98.8% | `signoff` |
+| Timing model against the block | within 3 ps a port | 0.0 ps at every compared port (output hold not compared) | 0.0 ps at every compared port | **outputs up to 5.2 ps optimistic (miss)** | within 2.4 ps | `make check-model` |
 
 The router left 0 markers after its tenth iteration; global routing had no
 overflow, and the DRC deck left no marker of a rule that stock blocks keep.
@@ -148,10 +194,11 @@ which runs the lock, design, testbench, mutant and coverage checks of
 `signoff`, the flow through global placement with its constraint, macro
 and supply checks, `signoff run --early` on the globally placed database,
 and the floorplan and scan check on the same database (and that check once
-on a planted fault).
-`.ci/run` calls it. In a fresh clone of commit `c20dbb8` with an empty
-HOME and `THREADS=3`, beside the routing stage of run 17, it passed in
-about 7 min (5 passed, 0 failed).
+on a planted fault), then applies the ECO's patches and runs the ECO
+configuration's lock, design and bench checks on the patched copy.
+`.ci/run` calls it. In a fresh clone of commit `9f65557` with an empty
+HOME and `THREADS=3`, beside an ECO routing trial, it passed in about 9 min
+(7 passed, 0 failed).
 
 | Command | What it builds |
 |---|---|
@@ -165,7 +212,13 @@ about 7 min (5 passed, 0 failed).
 | `make gating` | clock-gating setup and hold at every gate's enable, each mode at both corners, one session a mode and corner (`gating_slow.txt`, `gating_fast.txt`) |
 | `make power-groups` | power of a final database by part (clock tree, registers, other logic, SRAMs) and by register group, from a sign-off run's activity, and the gated share of flops |
 | `make bench` | the testbench runs under `signoff` |
-| `make signoff` | every stage to the views, then the whole `signoff` run beside the project's own checks and the mutant proofs |
+| `make eco-src` | the copy of the RTL, constraints, testbench and test data with the patches in `eco/` applied, in `build/eco/src`, and its design description `build/eco/design.json` |
+| `make eco-synth` | the patched RTL synthesized, `build/eco/synth/synth.v`, the reference of the ECO's equivalence |
+| `make eco` | the ECO on release 1.2's routed database, one step a session: chains rebalanced around the three flops, the clear flops and tie cells, legalization of the new cells with every other cell held, routing of every net from fresh guides, and a repair of any pin over its slew or capacitance limit, in `build/eco/flow` |
+| `make eco-finish`, `make eco-views`, `make eco-gating` | the ECO's filled database, GDS and picture, its hand-off views in `build/eco/views`, and its clock-gating checks, by the flow's own scripts |
+| `make check-reset-paths` | the ECO's own timing of the AHB reset assertion through the clear arcs, at both corners; `-fault` runs it on release 1.2's database and on a delayed clear, both of which must fail |
+| `make check-request-clear` | the proof that the request flop's D is low whenever the bridge is in reset and that the reset lasts two edges past the release; `-fault` gives two counterexamples |
+| `make signoff` | release 1.2's stages to the views and its whole `signoff` run with the project's own checks and mutant proofs, then the ECO, its `signoff` run and the own checks on its netlist and database |
 
 Each stage saves its database under `build/flow/` and reruns only when the
 content of its inputs changes. Results and records of runs are in `runs/`.
@@ -188,6 +241,12 @@ each mutant that the bench cannot kill equal to the original RTL, with ABC's
 counterexample (run 14 record: six proofs held, six faults caught, 11 min
 11 s at `-j2`). `make formal-domain` tries the proof of the sweep mutant
 over the whole trace domain, which `pdr` left undecided after 9,000 s, a
-listed miss. `make signoff` runs all of them but `formal-domain` and `formal-fill-s22` (the whole fill-unit proof of survivor 22, undecided at 1,800 s on the gated RTL; its two-part proof is among the proofs). `make check-bumps` holds the power
+listed miss. `make signoff` runs all of them but `formal-domain` and `formal-fill-s22` (the whole fill-unit proof of survivor 22, undecided at 1,800 s on the gated RTL; its two-part proof is among the proofs). On the ECO, `make signoff` runs the same own checks on its netlist and
+database, the floorplan and scan check with `FLOORPLAN_CHAINS=1` (every scan
+flop on one chain, each domain's chains within one flop, the clear flops
+off the chains; `check-floorplan-chains-fault` moves a flop between chains),
+`check-cell-models` (the simulation models of `DFFASRHQNx1` clear, set and
+clock; its fault cuts the clear), `check-reset-paths` and
+`check-request-clear`. `make check-bumps` holds the power
 sources in `signoff/next_fetch_predictor.bumps.toml` to the bumps that the
 power grid stage placed; `make bumps` writes that file.
