@@ -10,16 +10,24 @@ moved to 7f339e9 at 05:51 while its base flow routed) was killed by the
 kernel for memory in release 1.2's routing, beside an ECO trial, and the
 run was started again in a new clone.
 
-**Result, as it stood when this record was written (08:30 UTC), with the
-run still going:** release 1.2's configuration ended ``SIGNOFF PASS
-next_fetch_predictor: 28 passed``, and every own check of release 1.2 passed
-and caught its fault, the mutant proofs included. The ECO flow reached its
-hand-off views (``eco-flow: pass``) and its floorplan, chain, outline, SLVT,
-insertion, gates and model checks passed and caught their faults. The ECO's
-sign-off command and its remaining own checks had not ended; the ECO's
-expected verdict is SIGNOFF OPEN, on the pending port skew goal, as on
-trial 6, whose routing this run repeats exactly (the same router iterations
-and slack).
+**Result: release 1.2 SIGNOFF PASS; the ECO SIGNOFF OPEN.** The commands
+ended::
+
+    SIGNOFF PASS next_fetch_predictor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN next_fetch_predictor_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's only open item is its port skew goal, 50.3 ps at SS from
+``u_ftq.head_target1_q[6]$_DFFE_PP_`` against 50 ps (limit 55.55 ps, met),
+pending. Every own check of release 1.2 passed and caught its fault, the
+mutant proofs included. On the ECO, the flow reached its views, and the
+floorplan and chain checks, outline, SLVT, insertion, gates, model,
+control-x, power-cycle, scan-shift, cell-model, reset-path and request-clear
+checks passed and caught their faults. The ECO's mutant proofs were still
+running when this record was written (08:40 UTC) and their outcome is not
+recorded here. With ``RECORD=1`` the command wrote the ECO's rows of
+``runs/signoff.csv`` for the first time (its record check is not
+applicable in this run). The reset-path report of this run equals trial 6's
+line for line.
 
 The failing case on release 1.2
 -------------------------------
@@ -150,8 +158,7 @@ Assertion paths of the AHB reset
 ``make check-reset-paths`` sets ``sta_preset_clear_arcs_enabled`` and times
 ``ahb_reset_n`` through the synchronizer's clear arcs into the 43 bridge D
 pins and 2 gate enables behind net ``ahb_reset``, at each corner on the
-ECO's database and the views' parasitics. At the slow corner, on trial 6, whose routing the release run repeats
-(the same slack at every corner at the routing step)::
+ECO's database and the views' parasitics. At the slow corner in this run::
 
     register D pins                                               43     362.4     191.3     711.3
     clock-gate enables                                             2     322.6     171.2     734.9

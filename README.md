@@ -31,12 +31,12 @@ that calls for it in its commit message.
 
 Release 1.3 is an ECO of release 1.2, commit `37b65d1`, from run 22
 (`runs/22_release_1_3.rst`), one `RECORD=1 THREADS=10 make signoff` in a
-fresh clone. In that run release 1.2's configuration ended in SIGNOFF PASS
-and the ECO reached its views with every own check run so far passing; the
-ECO's own sign-off verdict is recorded in the run record as it ended. Its
-one known miss is the port skew goal (50.3 ps at SS against 50 ps, the
-limit of 55.55 ps met), pending, so the ECO is not signed off with SIGNOFF
-PASS.
+fresh clone. In that run release 1.2's configuration ended in SIGNOFF PASS (28
+passed) and the ECO's in **SIGNOFF OPEN** (28 passed, open: goals), its one
+miss the port skew goal (50.3 ps at SS against 50 ps, the limit of 55.55 ps
+met), pending. Every own check run on both passed and caught its fault; the
+ECO's mutant proofs had not ended when the record was written. Release 1.3
+is therefore not signed off with SIGNOFF PASS.
 
 Release 1.3 fixes a fault of release 1.2's AHB reset. There the bridge
 entered reset two `ahb_clk` edges after `ahb_reset_n` fell, and in those
