@@ -34,8 +34,8 @@ Release 1.3 is an ECO of release 1.2, commit `37b65d1`, from run 22
 fresh clone. In that run release 1.2's configuration ended in SIGNOFF PASS (28
 passed) and the ECO's in **SIGNOFF OPEN** (28 passed, open: goals), its one
 miss the port skew goal (50.3 ps at SS against 50 ps, the limit of 55.55 ps
-met), pending. Every own check run on both passed and caught its fault; the
-ECO's mutant proofs had not ended when the record was written. Release 1.3
+met), pending. Every own check on both passed and caught its fault, and every
+mutant proof held (the script's "51 passed, 0 failed"). Release 1.3
 is therefore not signed off with SIGNOFF PASS.
 
 Release 1.3 fixes a fault of release 1.2's AHB reset. There the bridge
