@@ -42,15 +42,17 @@ ECO_FLOW    := $(ECO_DIR)/flow
 ECO_STAMPS  := $(ECO_FLOW)/stamps
 ECO_SCRIPTS := eco/scripts
 ECO_BASE_DB := $(BUILD)/eco.odb
-# Router iterations in each round of the ECO's detailed routing, and rounds
+# Router iterations in each round of the ECO's detailed routing, rounds, and
+# rounds of the repair (each a repair and a routing of every signal net)
 ECO_ROUTE_END_ITERATION ?= $(ROUTE_END_ITERATION)
 ECO_ROUTE_ROUNDS        ?= 3
+ECO_REPAIR_ROUNDS       ?= 2
 # Sites kept free on each side of a new cell as it is legalized
 ECO_PLACE_PADDING       ?= 2
-ECO_ROUTE_SETTINGS := $(call settings_of,ECO_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS)
+ECO_ROUTE_SETTINGS := $(call settings_of,ECO_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS ECO_REPAIR_ROUNDS)
 ECO_OPENROAD = env FLOW_DIR=$(ECO_FLOW) ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_BASE_DB=$(ECO_BASE_DB) \
   ECO_CLEAR_FLOP=$(ECO_CLEAR_FLOP) ECO_ROUTE_LOG=$(ECO_FLOW)/logs/route.log ECO_REPAIR_LOG=$(ECO_FLOW)/logs/repair.log \
-  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
   ECO_PLACE_PADDING=$(ECO_PLACE_PADDING) $(OPENROAD_RUN)
 
 # Each step runs in its own log under the ECO's folder

@@ -64,7 +64,7 @@ max = 0        # every cell of release 1.2 is held while the new cells are legal
 
 [[goal]]
 figure = "nets_rerouted"
-max = 39901    # every signal and clock net: 19 nets have a changed pin and 3 are new, but routed among release 1.2's wires they kept markers at neighbouring pins in every round, so all wires are routed again from fresh guides
+max = 39901    # every signal net and the touched clock nets, twice where a repair adds a buffer: 19 nets have a changed pin and 3 are new, but routed among release 1.2's wires they kept markers at neighbouring pins in every round, so the signal wires are routed again from fresh guides; the 732 untouched clock nets keep theirs
 
 # Asynchronous inputs
 # The bridge's request flop clears on ahb_reset_n itself, ahead of the

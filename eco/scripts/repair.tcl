@@ -37,92 +37,94 @@ if {$before_count == 0} {
     exit
 }
 
-# Repair the pins over their limits only, noting every cell first
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-}
-repair_design -slew_margin 0 -cap_margin 0
-set_case_analysis 0 $test_ports
-
-# Legalize the new and resized cells, every other cell held
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# Repair the pins over their limits, then route every signal net again
+# from fresh guides, with the clock nets of new or resized cells
+# A trial routed the repair's two nets again among the other wires and kept
+# 20 markers through 32 iterations, as the ECO's routing had at first; so
+# the repair's nets are routed as the routing step routes, and since that
+# gives other wires elsewhere too, the pins are counted again after it, for
+# up to ECO_REPAIR_ROUNDS rounds.
+define_process_corner -ext_model_index 0 X
+set_eco_routing_layers
+set count $before_count
+for {set round 1} {$count > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+    # Note every cell, and repair the pins over their limits only
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
     }
-}
-assign_added_cells
-legalize_domains
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-connect_supplies
+    repair_design -slew_margin 0 -cap_margin 0
+    set_case_analysis 0 $test_ports
 
-# Take the wires off every net of a new, resized or moved cell and route
-# them again, globally for their guides and then in detail
-set nets [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-        continue
-    }
-    lappend changed "$name ([[$inst getMaster] getName])"
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set nets [$net getName] $net
+    # Legalize the new and resized cells, every other cell held
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
     }
-}
-puts $file "cells added, resized or moved: [llength $changed]: [join $changed {, }]"
-puts $file "nets routed again: [dict size $nets]: [join [dict keys $nets] {, }]"
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    assign_added_cells
+    legalize_domains
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
     }
-}
-set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
-    -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/eco_repair_congestion.rpt -congestion_iterations 30 -verbose
-set report $reports/eco_repair_route.rpt
-set retried [dict create]
-detailed_route_retrying $report $::env(ECO_REPAIR_LOG) retried
-if {[dict size $retried]} {
-    puts $file "nets routed again after the router stopped at a pin: [join [dict keys $retried] {, }]"
-}
-set markers [route_markers $report]
-set unrouted [expr {![design_is_routed]}]
-puts $file "markers: $markers, unrouted: $unrouted"
-if {$markers > 0 || $unrouted} {
-    close $file
-    write_db $flow_dir/eco_failed.odb
-    error "the repair's routing left $markers markers[expr {$unrouted ? " and unrouted nets" : ""}]"
-}
+    check_placement -verbose
+    connect_supplies
 
-# Extract and time the repaired ECO
-write_db $flow_dir/eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco.spef
+    # The cells added, resized or moved, and the clock nets among their nets
+    set changed {}
+    set clock_names {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+            continue
+        }
+        lappend changed "$name ([[$inst getMaster] getName])"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend clock_names [$net getName]
+            }
+        }
+    }
+    puts $file "round $round: cells added, resized or moved: [llength $changed]: [join $changed {, }]"
+    if {![llength $changed]} {
+        puts $file "round $round: the repair changed no cell"
+        break
+    }
+
+    # Route again, extract and count
+    set retried [dict create]
+    set markers [route_from_fresh_guides [nets_to_route $clock_names] eco_repair_$round $file \
+        $::env(ECO_REPAIR_LOG) retried]
+    set unrouted [expr {![design_is_routed]}]
+    puts $file "round $round: markers: $markers, unrouted: $unrouted"
+    if {$markers > 0 || $unrouted} {
+        close $file
+        write_db $flow_dir/eco_failed.odb
+        error "the repair's routing left $markers markers[expr {$unrouted ? " and unrouted nets" : ""}]"
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $flow_dir/eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_dir/eco.spef
+    }
+    reread_constraints
+    unset_case_analysis $test_ports
+    set count [violations]
+    puts $file "round $round: pins over a slew or capacitance limit after the repair: $count"
 }
-reread_constraints
-unset_case_analysis $test_ports
-puts $file "pins over a slew or capacitance limit after the repair: [violations]"
+check_antennas -report_file $reports/eco_repair_antennas.rpt
 report_check_types -max_slew -max_capacitance -verbose -max_count 5 > $reports/eco_repair_after.txt
 set_case_analysis 0 $test_ports
+write_db $flow_dir/eco.odb
 report_slack $file "ECO repaired, routed again, extracted"
 close $file
 puts [exec cat $reports/eco_repair.txt]
+if {$count > 0} {
+    error "$count pins are still over a slew or capacitance limit after the repair"
+}

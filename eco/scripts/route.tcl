@@ -6,36 +6,19 @@ source $::env(FLOW_SCRIPTS)/domain.tcl
 source $::env(ECO_SCRIPTS)/routing.tcl
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
-    -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_eco_routing_layers
 
-# Take the wires off a set of nets, which the detailed router then routes
-# again along their guides
-proc take_wires_off {nets} {
-    global rerouted
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        dict set rerouted [$net getName] 1
-    }
-}
-
-
-# Take the wires off every signal and clock net, and route them all again
-# from fresh guides
+# Take the wires off every signal net and the touched clock nets, and route
+# them again from fresh guides
 # Routed among release 1.2's wires, the touched nets left the same 15
 # markers at pins beside them after every round, whether the rounds took the
 # marked nets' wires off, every wire within 1.5 um, or moved the cells at the
 # markers. The new cells and nets need guides of their own too, and the
 # incremental global router of a new session routes no net whose pins stay
-# in their grid cells. A trial that kept the untouched clock nets' wires left
-# a data pin 0.5% over its capacitance limit, which a repair routed among
-# the other wires could not clear. Cells stay where they are.
+# in their grid cells. The untouched clock nets keep their wires: a trial
+# that routed them again too moved a port register of core_clk 4 ps later
+# (port skew 50.3 ps at SS against 46.5 ps in release 1.2). Cells stay where
+# they are.
 set rerouted [dict create]
 set touched [split [string trim [exec cat $flow_dir/eco_nets.txt]] \n]
 foreach name $touched {
@@ -43,33 +26,10 @@ foreach name $touched {
         error "touched net $name is not in the database"
     }
 }
-set nets {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend nets $net
-    }
-}
-take_wires_off $nets
-pin_access
-global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations 30 -verbose
+set nets [nets_to_route $touched]
 set file [open $reports/eco_route.txt w]
 puts $file "nets touched by the edits: [llength $touched]"
-puts $file "nets routed again: [llength $nets]"
-
-# Route in detail, in rounds
-# The nets at markers that a round leaves are routed again in the next.
-for {set round 1} {1} {incr round} {
-    set report $reports/eco_route_$round.rpt
-    detailed_route_retrying $report $::env(ECO_ROUTE_LOG) rerouted
-    set markers [route_markers $report]
-    puts $file "round $round: $markers markers"
-    if {$markers == 0 || $round >= $::env(ECO_ROUTE_ROUNDS)} {
-        break
-    }
-    set marked [marker_nets $report]
-    puts $file "round $round: routing again [llength $marked] nets at the markers"
-    take_wires_off $marked
-}
+set markers [route_from_fresh_guides $nets eco_route $file $::env(ECO_ROUTE_LOG) rerouted]
 set unrouted [expr {![design_is_routed]}]
 check_antennas -report_file $reports/eco_antennas.rpt
 puts $file "markers: $markers, unrouted: $unrouted"

@@ -37,3 +37,67 @@ proc detailed_route_retrying {report log rerouted_var} {
         dict set rerouted [$net getName] 1
     }
 }
+
+# Take the wires off a set of nets, which the detailed router then routes
+# again along their guides; their names are added to the dict named by
+# rerouted_var
+proc take_wires_off {nets rerouted_var} {
+    upvar $rerouted_var rerouted
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict set rerouted [$net getName] 1
+    }
+}
+
+# Every signal net, and the clock nets named in clock_names
+proc nets_to_route {clock_names} {
+    global block
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getSigType] eq "SIGNAL" || ([$net getSigType] eq "CLOCK" && [$net getName] in $clock_names)} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Route a set of nets again from fresh guides: their wires come off, the
+# global router gives them guides around the other nets' wires, and the
+# detailed router routes them in rounds, each round routing again the nets
+# at the markers that the one before left; returns the markers left.
+# Lines go to the open channel file; reports are named after name.
+proc route_from_fresh_guides {nets name file log rerouted_var} {
+    global reports
+    upvar $rerouted_var rerouted
+    take_wires_off $nets rerouted
+    pin_access
+    global_route -congestion_report_file $reports/${name}_congestion.rpt -congestion_iterations 30 -verbose
+    puts $file "nets routed again from fresh guides: [llength $nets]"
+    for {set round 1} {1} {incr round} {
+        set report $reports/${name}_$round.rpt
+        detailed_route_retrying $report $log rerouted
+        set markers [route_markers $report]
+        puts $file "round $round: $markers markers"
+        if {$markers == 0 || $round >= $::env(ECO_ROUTE_ROUNDS)} {
+            return $markers
+        }
+        set marked [marker_nets $report]
+        puts $file "round $round: routing again [llength $marked] nets at the markers"
+        take_wires_off $marked rerouted
+    }
+}
+
+# Set the routing layers and their adjustments as the flow's routing does
+proc set_eco_routing_layers {} {
+    set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
+        -clock $::env(ROUTE_CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
