@@ -265,8 +265,9 @@ that show the order of events, not the kit's.
      - The ECO is a scripted edit of the routed database. Named cells are
        removed and added, named nets reconnected and only the new cells
        legalized. The touched nets alone left router markers at neighbouring
-       pins, so every signal and clock net is routed again, no cell
-       moving. The patched RTL, synthesized again, is the
+       pins, so every signal net and the touched clock nets are routed again
+       from fresh guides, no cell moving; the untouched clock nets keep
+       their wires, which holds the port skew. The patched RTL, synthesized again, is the
        reference for equivalence, and the goals come from the edit list.
      - The ECO's sign-off configuration: frozen, equiv and goals (cells
        added, removed and moved, nets rerouted)

@@ -881,12 +881,15 @@ the markers moved apart, they left the same 15 router markers at pins beside
 them every time. The database also keeps release 1.2's global guides, which
 cover the old pins only, and the incremental global router of a new session
 routes again no net whose pins stay in their grid cells. The ECO therefore
-takes the wires off every signal and clock net, routes them globally from
-fresh guides and then in detail, with no cell moved. A trial that kept the
-untouched clock nets' wires left a data pin 0.5% over its capacitance limit,
-and a repair of it routed among the other wires left router markers. A
-repair step after routing buffers any pin over its slew or capacitance
-limit. The database is then filled and extracted. The patched RTL, synthesized again, is the reference against
+takes the wires off every signal net and the touched clock nets, routes them
+globally from fresh guides and then in detail, with no cell moved. The 732
+untouched clock nets keep their wires: routing them again as well moved a
+port register of ``core_clk`` 4 ps later and the port skew over its goal.
+Where the routed wires put a pin over its slew or capacitance limit, a
+repair step buffers that pin, legalizes the new cell alone and routes every
+signal net again from fresh guides in the same way, since a buffer's nets
+routed among the other wires left router markers too; it counts the pins
+again after each round. The database is then filled and extracted. The patched RTL, synthesized again, is the reference against
 which sign-off's equivalence check proves the edited netlist.
 
 The ECO has its own sign-off configuration,
