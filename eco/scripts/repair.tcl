@@ -108,6 +108,10 @@ for {set round 1} {$count > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr roun
         write_db $flow_dir/eco_failed.odb
         error "the repair's routing left $markers markers[expr {$unrouted ? " and unrouted nets" : ""}]"
     }
+    # Write the routed wires before the extraction, which drops the
+    # router's patches (run 23 wrote them after it: every minimum-area and
+    # corner-spacing patch of the ECO's wires was gone at sign-off)
+    write_db $flow_dir/eco_repaired.odb
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $flow_dir/eco.spef
     foreach corner {slow fast} {
@@ -121,10 +125,10 @@ for {set round 1} {$count > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr roun
 check_antennas -report_file $reports/eco_repair_antennas.rpt
 report_check_types -max_slew -max_capacitance -verbose -max_count 5 > $reports/eco_repair_after.txt
 set_case_analysis 0 $test_ports
-write_db $flow_dir/eco.odb
 report_slack $file "ECO repaired, routed again, extracted"
 close $file
 puts [exec cat $reports/eco_repair.txt]
 if {$count > 0} {
     error "$count pins are still over a slew or capacitance limit after the repair"
 }
+file rename -force $flow_dir/eco_repaired.odb $flow_dir/eco.odb
