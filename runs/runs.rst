@@ -217,3 +217,12 @@ the figure.
      - 0
      - 0 router markers after 10 iterations of the ECO's full reroute
      - 6 cells added, 3 removed, 0 moved, 30,858 nets rerouted; port skew 50.3 ps (goal 50, pending)
+   * - 23 release run 1.3, repair step routed
+     - 7cbdfe6
+     - sign-off of release 1.2 (SIGNOFF PASS) and of the ECO (SIGNOFF FAIL: routing, drc, lvs)
+     - +19.3 (SS)
+     - 0.0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers; the repair step's database, written after extraction, lost the router's patches (15,287 M2 minimum-area markers)
+     - 7 cells added, 3 removed, 0 moved, 37,422 nets rerouted; port skew 47.6 ps

@@ -214,7 +214,7 @@ HOME and `THREADS=3`, beside an ECO routing trial, it passed in about 9 min
 | `make bench` | the testbench runs under `signoff` |
 | `make eco-src` | the copy of the RTL, constraints, testbench and test data with the patches in `eco/` applied, in `build/eco/src`, and its design description `build/eco/design.json` |
 | `make eco-synth` | the patched RTL synthesized, `build/eco/synth/synth.v`, the reference of the ECO's equivalence |
-| `make eco` | the ECO on release 1.2's routed database, one step a session: chains rebalanced around the three flops, the clear flops and tie cells, legalization of the new cells with every other cell held, routing of every net from fresh guides, and a repair of any pin over its slew or capacitance limit, in `build/eco/flow` |
+| `make eco` | also, after release 1.2's stage above, the ECO on release 1.2's routed database, one step a session: chains rebalanced around the three flops, the clear flops and tie cells, legalization of the new cells with every other cell held, routing of every signal net and the touched clock nets from fresh guides with the other clock nets' wires kept, and a repair of any pin over its slew or capacitance limit (a buffer, legalized alone, then every signal net routed again from fresh guides, the pins counted again, up to two rounds), in `build/eco/flow` |
 | `make eco-finish`, `make eco-views`, `make eco-gating` | the ECO's filled database, GDS and picture, its hand-off views in `build/eco/views`, and its clock-gating checks, by the flow's own scripts |
 | `make check-reset-paths` | the ECO's own timing of the AHB reset assertion through the clear arcs, at both corners; `-fault` runs it on release 1.2's database and on a delayed clear, both of which must fail |
 | `make check-request-clear` | the proof that the request flop's D is low whenever the bridge is in reset and that the reset lasts two edges past the release; `-fault` gives two counterexamples |
