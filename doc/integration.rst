@@ -18,7 +18,7 @@ every view described here.
 
 Release 1.3 changes only the AHB reset, as a functional ECO on release 1.2's
 routed database (run 21). The figures in this guide are release 1.2's from
-run 21, and the table of figures below adds the ECO's from run 22.
+run 21, and the table of figures below adds the ECO's from run 24.
 
 Views
 -----
@@ -406,10 +406,10 @@ of which other logic        5.6 mW     run 21
 power, trace isolated       72.1 mW    run 21  bench run ``test=isolation``
 setup slack, SS             +12.2 ps   run 21  func_on and func_iso; shift met
 hold slack, FF              +5.6 ps    run 21  every mode
-power, peak workload        74.9 mW    run 22  the ECO, typical corner, func_on
-setup slack, SS             +16.7 ps   run 22  the ECO, func_on and func_iso
-hold slack, FF              +6.4 ps    run 22  the ECO, every mode
-port skew, SS               50.3 ps    run 22  the ECO; limit 55.55 ps
+power, peak workload        74.9 mW    run 24  the ECO, typical corner, func_on
+setup slack, SS             +19.3 ps   run 24  the ECO, func_on and func_iso
+hold slack, FF              +7.7 ps    run 24  the ECO, every mode
+port skew, SS               47.6 ps    run 24  the ECO; limit 55.55 ps
 ==========================  =========  ======  ======================================
 
 The items below are known and open.

@@ -226,3 +226,12 @@ the figure.
      - 0
      - 0 router markers; the repair step's database, written after extraction, lost the router's patches (15,287 M2 minimum-area markers)
      - 7 cells added, 3 removed, 0 moved, 37,422 nets rerouted; port skew 47.6 ps
+   * - 24 release run 1.3, the AHB reset ECO
+     - b75bae2
+     - sign-off of release 1.2 and of the ECO, both SIGNOFF PASS
+     - +19.3 (SS)
+     - 0.0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers after the ECO's routing and after its repair round
+     - 7 cells added, 3 removed, 0 moved, 34,082 nets rerouted; port skew 47.6 ps (goal 50)

@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Routed and filled database of the ECO in run 22, release 1.3, supply meshes hidden](runs/final.png)
+![Routed and filled database of the ECO in run 24, release 1.3, supply meshes hidden](runs/final.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -29,14 +29,19 @@ that calls for it in its commit message.
 
 ## Release status
 
-Release 1.3 is an ECO of release 1.2, commit `37b65d1`, from run 22
-(`runs/22_release_1_3.rst`), one `RECORD=1 THREADS=10 make signoff` in a
-fresh clone. In that run release 1.2's configuration ended in SIGNOFF PASS (28
-passed) and the ECO's in **SIGNOFF OPEN** (28 passed, open: goals), its one
-miss the port skew goal (50.3 ps at SS against 50 ps, the limit of 55.55 ps
-met), pending. Every own check on both passed and caught its fault, and every
-mutant proof held (the script's "51 passed, 0 failed"). Release 1.3
-is therefore not signed off with SIGNOFF PASS.
+Release 1.3 is an ECO of release 1.2, commit `b75bae2`, from run 24
+(`runs/24_release_1_3.rst`), one `RECORD=1 THREADS=10 make signoff` in a
+fresh clone with an empty build folder. In that run release 1.2's
+configuration ended in **SIGNOFF PASS** (28 passed) and the ECO's in
+**SIGNOFF PASS** (29 passed), every own check on both passed and caught its
+fault, and every mutant proof held (the script's "51 passed, 0 failed"). The only pending row is the floorplan check's
+utilization, as in release 1.2. Runs 22 and 23 were the release attempts
+before it: run 22's ECO missed its port skew goal (50.3 ps against 50 ps)
+after routing every clock net again, and run 23's repair step wrote its
+database after the extraction, which dropped the router's patches
+(`runs/23_release_1_3_patches_dropped.rst`). To rebuild release 1.3, check
+out `b75bae2` and run `RECORD=1 THREADS=10 make signoff`; the hand-off views
+come from the ECO's database, in `build/eco/views`.
 
 Release 1.3 fixes a fault of release 1.2's AHB reset. There the bridge
 entered reset two `ahb_clk` edges after `ahb_reset_n` fell, and in those
@@ -51,12 +56,15 @@ least one `ahb_clk` period). The bench test `ahb_reset_window` drives the
 case and fails on release 1.2. The change is a scripted edit of release
 1.2's routed database (`eco/`): the three scan flops leave the chains and
 are replaced, two flops move between chains to keep them balanced, the six
-new cells are legalized with every other cell held, and every net is routed
-again from fresh guides, since routing the touched nets alone among the old
-wires left router markers that no repair round cleared. Its sign-off
+new cells are legalized with every other cell held, and every signal net and
+the touched clock nets are routed again from fresh guides, since routing the
+touched nets alone among the old wires left router markers that no repair
+round cleared; the 732 untouched clock nets keep their wires, which holds
+the port skew at 47.6 ps. The one pin that the new wires put over its
+capacitance limit is buffered, and the signal nets are routed again. Its sign-off
 configuration, `signoff/next_fetch_predictor_eco.toml`, holds it to release
-1.2's database (ports, pins, outline, placement and clock tree, the six
-cells added and three removed as exceptions) and proves its netlist equal
+1.2's database (ports, pins, outline, placement and clock tree, the three
+replaced flops as exceptions; 7 cells added, 3 removed, 0 moved) and proves its netlist equal
 to the patched RTL resynthesized. The ECO's own reset-path report times the
 assertion through the clear arcs, which sign-off's timing does not.
 
@@ -105,16 +113,10 @@ between machines at a fixed thread count (+11.5 ps at SS in run 15 against
 
 ### Open items
 
-- The ECO's port skew is 50.3 ps at SS against the 50 ps goal (limit
-  55.55 ps, met), as routing every net again put
-  `u_ftq.head_target1_q[6]` 4 ps later than in release 1.2 (pending). A
-  trial that kept the untouched clock nets' wires met the goal but left a
-  data pin 0.5% over its capacitance limit, and the repair of that pin,
-  routed among the other wires, left router markers. The ECO's repair step
-  after routing is therefore untested to completion.
-- The router, given the ECO's touched nets alone among release 1.2's wires,
-  kept 15 markers at neighbouring pins in every round (`runs/22_release_1_3.rst`),
-  so the ECO routes every net again (30,858 of 39,941 nets rerouted).
+- Routing the ECO's touched nets alone among release 1.2's wires kept 15
+  router markers at neighbouring pins in every round (`runs/22_release_1_3.rst`),
+  so the ECO routes every signal net again from fresh guides (34,082 of
+  39,207 nets changed, run 24), twice where a pin is over a limit.
 - A core port's transfer taken in the two edges before the core's
   synchronized reset leaves no effect past the reset, by reading of the RTL
   (`doc/specification.rst`, section Core reset); no bench test drives a
@@ -122,18 +124,20 @@ between machines at a fixed thread count (+11.5 ps at SS in run 15 against
 
 - The floorplan check's utilization is 51.5% against 54% within 2%, as the
   outline stays fixed while gating took the enable muxes off (pending).
-- Hold at the fast corner is thin: +5.6 ps in run 21 (+7.0 ps in run 18).
-  The VSS drop reads 2.32% of the supply against 2.4%.
+- Hold at the fast corner is thin: +7.7 ps for the ECO in run 24, +5.6 ps
+  in run 21 (+7.0 ps in run 18). The VSS drop reads 2.31% of the supply
+  against 2.4%.
 - The flow's clock tree draws 3.30 mW against 2.39 mW in run 18, since its
   leaves are smaller and 84 delay buffers balance them.
 - The late buffers of the FTQ head registers still need the tree stage's
   removal step at 40 ps after the mean, as delay steps of about 22 ps can
   leave a leaf half a step over its target.
-- The ECO stage's electrical repair, which runs only where a pin is over its
-  limit, was tried on run 18's routed database: it inserted 3 buffers, and
-  its detailed routing stopped on a pin without an access point. The retry
-  that takes that net's wires off was stopped halfway through its first
-  router iteration and has not been seen to finish.
+- Release 1.2's own ECO stage (`flow/`), whose electrical repair runs only
+  where a pin is over its limit, was tried on run 18's routed database: it
+  inserted 3 buffers, and its detailed routing stopped on a pin without an
+  access point. Its retry has not been seen to finish; that stage is locked
+  with release 1.2, and release 1.3's ECO has a repair step of its own, which
+  run 24 exercised.
 - The proof of the sweep mutant over the whole trace domain is undecided
   after 9,000 s (run 12), and the whole fill-unit proof of survivor 22 after
   1,800 s on the gated RTL. Both survivors are proved in parts, and the
@@ -150,24 +154,24 @@ Figures that rest on the SRAM models (timing, power and drop) are
 estimates, because the fakeram macros have typical-only timing views and no
 power model.
 
-| Target | Limit | Release 1.3, run 22 | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
+| Target | Limit | Release 1.3, run 24 | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
 |---|---|---|---|---|---|---|
 | Throughput | at most 2.0 cycles per trace | 2.0 | 2.0 | 2.0 | 2.0 | bench `test=workload` under `signoff` |
 | Redirect to prediction | at most 6 cycles | 4 | 4 | 4 | 4 | bench `test=redirect,paths` |
 | Trace predictions after power-good | at most 300 cycles | 278 | 278 | 278 | 278 | bench `test=power_cycle`, `make check-power-cycle` |
-| Size | about 50,000 instances (estimate) | 31,961 cells at synthesis of the patched RTL, 38,444 placed cells | 31,724 cells at synthesis, 38,441 placed cells (fill, decap and taps aside) | 31,724 and 42,795 | 40,376 and 46,129 | `signoff`, `make check-slvt` |
-| Power at the peak workload (goal) | at most 77.5 mW | 74.87 mW, 62.64 mW of it the SRAM estimate | 74.89 mW, 62.64 mW of it the SRAM estimate | 74.06 mW | 80.34 mW | `signoff`, `make power-groups` |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +16.7 ps in func_on and func_iso; shift met | +12.2 ps in func_on and func_iso; shift met | +12.7 ps | +13.6 ps | `signoff` |
-| Hold slack, FF | 0 | +6.4 ps | +5.6 ps | +7.0 ps | +8.2 ps | `signoff` |
-| Port skew at port registers (goal 50 ps) | 5% of the period (55.55 ps) | **50.3 ps at SS (goal miss, pending)**, 40.0 ps at TT, 34.4 ps at FF | 46.5 ps at SS, 36.1 ps at TT, 30.6 ps at FF | 55.47, 55.20 and **55.70 ps (miss)** | 46.3, 34.6 and 28.4 ps | `signoff` |
-| Clock slew at TT (goal 54 ps) | 60 ps | 38.6 ps | 42.5 ps | **66.9 ps on 7 pins (miss)** | met | `signoff` |
-| Pin capacitance | Liberty limits | 97.5% of its limit at worst | 95.6% of its limit at worst | **one data pin 0.4% over (miss)** | met | `signoff` |
+| Size | about 50,000 instances (estimate) | 31,961 cells at synthesis of the patched RTL, 38,445 placed cells | 31,724 cells at synthesis, 38,441 placed cells (fill, decap and taps aside) | 31,724 and 42,795 | 40,376 and 46,129 | `signoff`, `make check-slvt` |
+| Power at the peak workload (goal) | at most 77.5 mW | 74.86 mW, 62.64 mW of it the SRAM estimate | 74.89 mW, 62.64 mW of it the SRAM estimate | 74.06 mW | 80.34 mW | `signoff`, `make power-groups` |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +19.3 ps in func_on and func_iso; shift met | +12.2 ps in func_on and func_iso; shift met | +12.7 ps | +13.6 ps | `signoff` |
+| Hold slack, FF | 0 | +7.7 ps | +5.6 ps | +7.0 ps | +8.2 ps | `signoff` |
+| Port skew at port registers (goal 50 ps) | 5% of the period (55.55 ps) | 47.6 ps at SS, 36.9 ps at TT, 31.3 ps at FF | 46.5 ps at SS, 36.1 ps at TT, 30.6 ps at FF | 55.47, 55.20 and **55.70 ps (miss)** | 46.3, 34.6 and 28.4 ps | `signoff` |
+| Clock slew at TT (goal 54 ps) | 60 ps | 43.7 ps | 42.5 ps | **66.9 ps on 7 pins (miss)** | met | `signoff` |
+| Pin capacitance | Liberty limits | 83.2% of its limit at worst | 95.6% of its limit at worst | **one data pin 0.4% over (miss)** | met | `signoff` |
 | Outline | about 2:1 at 54% | the same | 258.768 x 129.6 um core, fixed at RTL freeze; **51.5% with the synthesized cells (open, pending)** | the same | 53.9% and 56.4% | `make check-floorplan`, `make check-outline`, `signoff` goals |
-| SLVT share | at most 32% of cells | 1.8% (692 of 38,444) | 1.8% (692 of 38,441) | 1.3% | 1.0% | `make check-slvt` |
-| Core clock insertion delay | at most 350 ps | 289.6 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 290.4 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 331.6 ps | 305.4 ps | `make check-insertion` |
+| SLVT share | at most 32% of cells | 1.8% (692 of 38,445) | 1.8% (692 of 38,441) | 1.3% | 1.0% | `make check-slvt` |
+| Core clock insertion delay | at most 350 ps | 290.2 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 290.4 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 331.6 ps | 305.4 ps | `make check-insertion` |
 | Gate levels on a register's clock path | at most 1 | the same | 1 (5,057 registers), 0 (852) | the same | 1 | clock tree report, `make check-gates` |
-| Gating setup and hold at ENA | 0 | +55.5 ps at SS, +91.7 ps at FF, func_on and func_iso | +59.2 ps at SS, +90.7 ps at FF, func_on and func_iso | +90.2 and +90.3 ps | one gate | `make gating` |
-| Static IR drop at peak | at most 2.4% per rail | VSS 2.31%, VDD 1.14%, VDD_TRACE 0.85% (estimate) | VSS 2.32%, VDD 1.16%, VDD_TRACE 0.85% (estimate) | 2.16, 1.03 and 1.01% | 1.94, 1.01 and 0.89% | `signoff` |
+| Gating setup and hold at ENA | 0 | +53.5 ps at SS, +89.5 ps at FF, func_on and func_iso | +59.2 ps at SS, +90.7 ps at FF, func_on and func_iso | +90.2 and +90.3 ps | one gate | `make gating` |
+| Static IR drop at peak | at most 2.4% per rail | VSS 2.31%, VDD 1.17%, VDD_TRACE 0.85% (estimate) | VSS 2.32%, VDD 1.16%, VDD_TRACE 0.85% (estimate) | 2.16, 1.03 and 1.01% | 1.94, 1.01 and 0.89% | `signoff` |
 | Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 on the patched RTL and bench | 28 of 30, 19 of 20; survivors 8, 22 and 93 proved equal by `make formal-mutants` | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | `signoff`, `make formal-mutants` |
 | Line and branch coverage | 90% | 99.0% of lines, 98.8% of branches | 98.8% of lines, 98.8% of branches | the same | 98.4% and 98.8% | `signoff` |
 | Timing model against the block | within 3 ps a port | 0.0 ps at every compared port (output hold not compared) | 0.0 ps at every compared port | **outputs up to 5.2 ps optimistic (miss)** | within 2.4 ps | `make check-model` |
@@ -196,8 +200,8 @@ and supply checks, `signoff run --early` on the globally placed database,
 and the floorplan and scan check on the same database (and that check once
 on a planted fault), then applies the ECO's patches and runs the ECO
 configuration's lock, design and bench checks on the patched copy.
-`.ci/run` calls it. In a fresh clone of commit `9f65557` with an empty
-HOME and `THREADS=3`, beside an ECO routing trial, it passed in about 9 min
+`.ci/run` calls it. In a fresh clone of commit `7cbdfe6` with an empty
+HOME and `THREADS=3`, beside the release run 23, it passed in 7 min 29 s
 (7 passed, 0 failed).
 
 | Command | What it builds |
