@@ -232,7 +232,7 @@ and ``power_good`` (asynchronous, high while ``VDD_TRACE`` is up).
 ====  ============================================  ===============================================
 Step  Controller                                    Block
 ====  ============================================  ===============================================
-1     raises ``power_isolate``                      closes the clamps two cycles later and goes
+1     raises ``power_isolate``                      closes the clamps in the next cycle and goes
                                                     on with fallback and sequential predictions
 2     at least two cycles after step 1, removes     after the two-flop synchronizer, stops the
       ``VDD_TRACE`` and lowers ``power_good``       trace clock and clears the domain's ready bit
@@ -250,9 +250,10 @@ soon after ``power_good`` rises. Retire records that arrive while the trace
 domain is off or in reset are lost to the trace table, and traces are built
 again after four divergent branches. Isolation without a power loss only closes
 the clamps. The trace domain then keeps its contents and keeps filling, and
-trace predictions return with the clamps. The STATUS register shows the
-domain's ready bit, the end of the sweep and the clamp state (Next-fetch
-predictor interface, section Registers).
+trace predictions return with the first lookup started after the clamps open.
+The STATUS register shows the domain's ready bit, the end of the sweep while
+the clamps are open, and the clamp state (Next-fetch predictor interface,
+section Registers).
 
 If ``power_good`` falls without a prior isolation request, the clamps close
 within three cycles, and in that window a hit with unknown content can enter
@@ -323,7 +324,9 @@ Resets
 ``core_reset_n`` and ``ahb_reset_n`` are asynchronous and active low.
 ``core_reset_n`` resets everything but the AHB bridge through a synchronizer
 on ``core_clk``, and ``ahb_reset_n`` resets the bridge alone. What each
-reset does at the ports is given in the Next-fetch predictor interface.
+reset does at the ports is given in the Next-fetch predictor interface. Hold
+``core_reset_n`` low for at least four core cycles and two ``ahb_clk``
+periods.
 
 From release 1.3 ``ahb_reset_n`` clears the bridge's reset synchronizer and
 its request flop asynchronously, so the bridge enters reset as soon as the

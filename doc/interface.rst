@@ -89,7 +89,9 @@ A block ends at ``start + 2 * end offset``. Slot i belongs to block
 ``fetch_slot_block[i]`` and ends ``fetch_slot_end`` parcels after that block's
 start. Block 0 ends at its last slot or, for a sequential prediction, at the
 end of the 64-byte line. A trace prediction holds one to three slots, a
-fallback prediction one, and a sequential prediction none.
+fallback prediction one, and a sequential prediction none. The fields of a
+slot whose valid bit is clear are zero, as is ``fetch_block_end1`` with one
+block.
 
 Retire
 ^^^^^^
@@ -101,13 +103,14 @@ reset are lost to the trace table (the fallback trainer still takes them).
 Power control
 ^^^^^^^^^^^^^
 
-``power_isolate`` closes the trace domain's clamps two cycles after it rises
-(one register, then the clamps), and opens them two cycles after it falls if
-the domain is ready. ``power_good`` is asynchronous. The controller must raise
-``power_isolate`` at least two cycles before ``power_good`` falls, and may
-lower it in any cycle after ``power_good`` has risen: the clamps stay closed
-until the trace domain has been reset and marked ready. Trace predictions
-return once the sweep is done, at most 300 cycles after ``power_good`` rises.
+``power_isolate`` passes one register (``clamp_q``) before the clamps. The
+trace domain's clamps close in the next cycle after it rises, and open in the
+next cycle after it falls if the domain is ready. ``power_good`` is
+asynchronous. The controller must raise ``power_isolate`` at least two cycles
+before ``power_good`` falls, and may lower it in any cycle after
+``power_good`` has risen: the clamps stay closed until the trace domain has
+been reset and marked ready. Trace predictions return once the sweep is done,
+at most 300 cycles after ``power_good`` rises.
 
 AHB-Lite
 ^^^^^^^^
@@ -119,7 +122,7 @@ mapped, the core domain is in reset, the address phase came while the
 bridge was in reset, or an AHB reset cut the transfer off. IDLE and BUSY
 transfers get a zero-wait OKAY. Byte address bits 1:0 are ignored. Writes to
 read-only registers get OKAY and change nothing. Hold ``core_reset_n`` low
-for at least four core cycles.
+for at least four core cycles and two ``ahb_clk`` periods.
 
 The bridge raises its request to the register file at the edge after the
 address phase, or later while it still sees the acknowledge of the previous
@@ -193,7 +196,7 @@ Offset   Name                Type  Reset       Contents
 =======  ==================  ====  ==========  ==============================================
 0x000    ID                  RO    0x4E465031  block identifier
 0x004    CONTROL             RW    0x00000007  bit 0 trace enable, bit 1 fallback enable,
-                                               bit 2 fill enable
+                                               bit 2 fill enable, bits 31:3 read as zero
 0x008    STATUS              RO    \-          bit 0 domain ready, bit 1 trace sweep done,
                                                bit 2 fallback sweep done, bit 3 clamps
                                                closed, bit 4 started (a redirect was taken)
@@ -205,17 +208,26 @@ Offset   Name                Type  Reset       Contents
 0x020    TRACES_BUILT        RW    0           traces that entered the fill queue
 0x024    TRACES_DROPPED      RW    0           whole traces dropped at a full queue
 0x028    TRACE_WRITES        RW    0           rows written by the fill unit
-0x02C    FALLBACK_WRITES     RW    0           rows written by the fallback trainer
+0x02C    FALLBACK_WRITES     RW    0           rows written by the fallback trainer, not
+                                               counting the sweep
 0x030    FALLBACK_DROPPED    RW    0           fallback writes dropped at a full queue
 =======  ==================  ====  ==========  ==============================================
 
-A prediction counts when it enters the FTQ, and every event reaches its
-counter one cycle after it happens. The counters wrap. Writing a counter sets
-it to the written value. Clearing a CONTROL enable stops that function from
-the next cycle: trace enable holds the loop off the trace banks, fallback
-enable turns off fallback hits, fill enable stops the fill unit taking records
-(an open trace is then discarded and the retired history marked invalid, as
-for lost records).
+A prediction counts when it enters the FTQ, also when a redirect's flush
+drops it in that cycle, and every event reaches its counter one cycle after it
+happens. The counters wrap. Writing a counter sets it to the written value.
+Clearing a CONTROL enable stops that function from the next cycle: trace
+enable holds the loop off the trace banks, fallback enable turns off fallback
+hits, fill enable stops the fill unit taking records (an open trace is then
+discarded and the retired history marked invalid, as for lost records, while
+traces already in the fill queue are still written). Setting an enable again
+restarts its function from the next cycle.
+
+TRACES_BUILT, TRACES_DROPPED, TRACE_WRITES and STATUS bit 1 come from the
+trace domain through the clamps. While the clamps are closed the three
+counters miss their events, although isolation without a power loss keeps
+filling the trace table, and bit 1 reads 0 even when the sweep is done. In
+normal operation STATUS therefore reads 0x1D while the block is isolated.
 
 Where requests meet
 -------------------
@@ -226,6 +238,7 @@ Requests                                        Outcome
 redirect and loop lookup in one cycle           the redirect wins; the loop's lookup is
                                                 dropped and its phase restarts
 redirect and a prediction entering the FTQ      the prediction is dropped with the flush
+                                                and still counts
 redirect while the FTQ is full                  the FTQ is flushed; the redirect is served
 redirect in a cycle with a fetch transfer       the transfer is old-path and completes
 lookup, fill read, fill write on a bank         redirect lookup, loop lookup, fill read,

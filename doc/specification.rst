@@ -243,6 +243,8 @@ farther away writes nothing. The trainer queue holds two writes; a write that
 finds it full is dropped and counted. Writes use bank cycles that lookups
 leave free. After a core reset the trainer first writes every row of both
 banks invalid (256 cycles), and the fallback table predicts only after that.
+Writes for taken branches retired during the sweep are queued as usual and
+made after it, and those that find the queue full are dropped and counted.
 
 Sequential predictions
 ----------------------
@@ -266,9 +268,9 @@ trace, with the retired history at that point as its snapshot. Records are
 added in order. A record closes the trace when it is the second taken branch
 or the third branch of the trace. The builder abandons the open trace, and
 starts a new one at the record's next address, when a record's end offset from
-its block start is outside 1 to 63 parcels, or when a block start or the next
-address would leave the start address's bits 47:25. A closed trace whose
-snapshot is not all valid is not queued.
+its block start is outside 1 to 63 parcels, or when a block start or the
+trace's next address would leave the start address's bits 47:25. A closed
+trace whose snapshot is not all valid is not queued.
 
 Only whole traces enter the fill queue, which holds four. When it is full the
 newest whole trace is dropped and counted. No single record is ever dropped
@@ -292,6 +294,15 @@ start and snapshot, reads the rows of all four ways in free bank cycles, each
 bank as soon as the arbiter grants it, applies the confidence rules above and
 writes one or two rows, again in free bank cycles. A refused bank is retried
 in the next cycle.
+
+With every bank free, the fill unit drops no trace while one trace closes
+every seven cycles, and drops some at one every six. With a lookup in every
+loop, it drops none at one every eight cycles and some at one every seven. A
+retire stream that closes traces faster loses the newest ones, and the same
+ones on every pass when the stream repeats. For example, a hot loop whose
+seven traces close one every two cycles with no lookups keeps one or two of
+them out of the table for its whole run, because the newest trace is dropped
+at the same point of every pass.
 
 For 64 cycles after the sweep ends, every set is known to hold only entries
 written in that window. The fill unit then writes each trace straight into
@@ -327,9 +338,10 @@ targets, and the next address's low bits), so Select holds only the clamp, a
 three-way choice, the hash and the bank address mux.
 
 The loop starts a lookup only when the FTQ has room for its prediction. Trace
-banks are read only while the trace domain is ready, its sweep is done, and
-the trace table is enabled. Otherwise the loop runs on the fallback table and
-sequential predictions, and the trace banks stay free for the sweep and fills.
+banks are read only while the trace domain is ready, its sweep is done, the
+clamps are open, and the trace table is enabled. Otherwise the loop runs on
+the fallback table and sequential predictions, and the trace banks stay free
+for the sweep and fills.
 
 Bank arbitration
 ^^^^^^^^^^^^^^^^
@@ -340,11 +352,13 @@ banks that its parities select for the ways with a valid window (at most
 four), at the edge that starts Access. Lookups are held off until the sweep
 is done, so the sweep never meets one and owns every bank while it runs. A
 fill takes a bank only at an edge that starts no lookup. That decision rests
-on the lookup's valid bits, which come from registers, and not on its
-parities, which settle late in Select, so the fill unit's state stays off the
-loop's critical path. All banks share one write-data bus, so a fill write
-waits while the sweep runs. A fill read returns its data one cycle after its
-grant, through the same read data that the lookup compare uses.
+on whether a lookup starts, and not on its valid bits or parities, which
+settle late in Select, so the fill unit's state stays off the loop's critical
+path. A lookup with no valid window (the newest history byte invalid) reads
+no bank but still holds every fill off. All banks share one write-data bus,
+so a fill write waits while the sweep runs. A fill read returns its data one
+cycle after its grant, through the same read data that the lookup compare
+uses.
 
 Redirects
 ^^^^^^^^^
@@ -430,8 +444,14 @@ reset:
 The power controller must assert ``power_isolate`` at least two cycles before
 it removes the supply. If ``power_good`` falls first, the clamps close three
 cycles later, and in that window an unknown hit can reach the loop.
-Isolation without a power loss only closes the clamps: the trace domain keeps
-its contents and keeps filling, and trace predictions return with the clamps.
+Isolation without a power loss only closes the clamps. The trace domain keeps
+its contents and keeps filling, and trace predictions return with the first
+lookup started after the clamps open. No lookup reads the trace banks while
+the clamps are closed, because the loop takes the sweep's done bit from the
+clamped outputs. With a redirect in cycle r and a fall of ``power_isolate`` in
+cycle r+1, the clamps open in cycle r+2, but the Select of cycle r+3 has no
+trace hit, because its lookup in cycle r+1 saw the clamps closed. The first
+trace hit after the clamps open is in the Select two cycles later (cycle r+5).
 
 Clocks, resets and modes
 ------------------------
@@ -482,7 +502,7 @@ An AHB address phase at an edge at which the bridge is in reset gets the
 two-cycle ERROR response, which ends at edge 3 or 4 for an address phase at
 edge 1 or 2 above. A transfer cut off by an AHB reset while the master still
 waits for it gets ERROR too. The core reset must be held low for at least
-four core cycles, so that the bridge sees it.
+four core cycles and two ``ahb_clk`` periods, so that the bridge sees it.
 
 =========  =====================================  ==========================
 Mode       Case analysis                          Purpose
