@@ -66,9 +66,34 @@ shift      scan shift at 100 MHz on both clock ports
 
 The slow and the fast SPEF carry the same parasitics, because the kit has one
 set of RC rules. The views stage extracts once and copies the file.
-The UPF describes the isolation clamps that the netlist already holds, one
-``AND2x2_ASAP7_75t_R`` on ``VDD`` for each trace-domain output, and no tool
+
+The UPF describes the power intent of the flat netlist beside it and is
+written from the same final database. ``PD_TRACE`` lists every cell of the
+netlist that the layout puts on ``VDD_TRACE`` (the trace domain's cells and
+the buffers that the flow added inside it), and ``PD_AON`` holds the rest.
+Names are those of the netlist. A name that holds more than a plain
+identifier is a Verilog escaped identifier in braces, and a pin follows its
+instance after a space (``{\u_trace_domain/_28936_ /Y}``). Two isolation
+strategies describe the clamps that the netlist already holds, one
+``AND2x2_ASAP7_75t_R`` on ``VDD`` for each trace-domain output, so no tool
 should insert more.
+
+======================  ===============================  =======================================
+Strategy                Isolation signal (low clamps)    Clamps
+======================  ===============================  =======================================
+iso_trace_outputs       ``u_isolation_clamp.pass``       every trace-domain output but the
+                                                         four below
+iso_trace_scan_outputs  ``u_isolation_clamp_scan.pass``  the four drivers of ``scan_trace_out``,
+                                                         which also stay low outside test mode
+======================  ===============================  =======================================
+
+``make check-upf`` reads the UPF against the netlist and the final
+database's supplies, and fails on a name that the netlist lacks, on a cell
+whose supply differs from its domain's, and on a clamp whose enable does not
+come from its strategy's isolation signal. Release 1.2's own views
+(``build/views``) carry the RTL-level UPF instead, whose ``PD_TRACE`` element
+and isolation signal name the RTL hierarchy and match nothing in the flat
+netlist, so take the UPF of release 1.3.
 
 Each SDC file holds one mode's constraints with every value resolved. The port
 delays do not count from the clock port. They name a reference pin, the clock

@@ -421,7 +421,10 @@ PD_TRACE    ``VDD_TRACE``   PD_TRACE      ``trace_domain``: eight banks, select,
 
 Every output of ``trace_domain`` passes an AND gate of the always-on domain
 (instantiated ASAP7 cells in ``isolation_clamp``) whose other input is the
-inverse of the clamp control. Inputs of the trace domain need no clamp.
+inverse of the clamp control. The gates of the four trace scan outputs also
+close outside ``test_mode``, so their other input is low unless ``test_mode``
+is set and the clamp control is clear. Inputs of the trace domain need no
+clamp.
 
 ``power_control`` keeps the clamp control and the trace domain's clock and
 reset:

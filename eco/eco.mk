@@ -124,7 +124,7 @@ ECO_VIEW_SESSIONS := design $(foreach mode,$(VIEWS_MODES),both:$(mode) readback:
 
 $(ECO_STAMPS)/views.hash: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds FORCE
 	$(call stamp,eco_views $(VIEW_SETTINGS),$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(BUILD)/bumps.csv $(ECO_SDC) \
-	  $(VIEWS_UPF) $(FLOW_SCRIPTS)/views.tcl $(COMMON_TCL))
+	  $(VIEWS_UPF) $(FLOW_SCRIPTS)/views.tcl $(ECO_SCRIPTS)/upf.tcl $(COMMON_TCL))
 
 $(ECO_STAMPS)/views.pass: $(ECO_STAMPS)/views.hash
 	@rm -f $@
@@ -133,6 +133,7 @@ $(ECO_STAMPS)/views.pass: $(ECO_STAMPS)/views.hash
 	  corner=$${session%%:*}; mode=$${session#*:}; [ "$$mode" = "$$session" ] && mode=$(SDC_MODE); \
 	  $(MAKE) --no-print-directory eco-view-session ECO_VIEW_CORNER=$$corner ECO_VIEW_MODE=$$mode || exit 1; \
 	done
+	$(call eco_step,views_upf,$(ECO_SDC),$(ECO_SCRIPTS)/upf.tcl,VIEWS_DIR=$(ECO_VIEWS))
 	@touch $@
 
 .PHONY: eco-view-session
@@ -219,3 +220,44 @@ check-reset-paths-fault: $(ECO_STAMPS)/views.pass
 	@grep -q "^FAIL the clear at .*arrives" $(RESET_PATHS_DIR)/late_clear_slow.txt || \
 	  { echo "[check-reset-paths-fault] no late-clear failure"; exit 1; }
 	@echo "[check-reset-paths-fault] both planted faults failed the report"
+
+# Power intent of the hand-off views against their netlist and the layout's
+# supplies, and the same check on four planted faults, each of which must fail
+UPF_DIR      := build/own-eco/upf
+UPF_VIEWS    ?= $(ECO_VIEWS)
+UPF_DB       ?= $(ECO_FLOW)/final.odb
+UPF_LIBERTY  := $(SLOW_LIBS) $(CLOCK_SLOW_LIBS) $(MACRO_LIBS)
+UPF_CHECK     = python3 tests/upf/check_upf.py --netlist $(UPF_VIEWS)/$(DESIGN).v --design $(DESIGN) \
+  --supplies $(UPF_DIR)/supplies.txt --liberty $(UPF_LIBERTY) --upf
+
+.PHONY: check-upf check-upf-fault upf-supplies
+upf-supplies: $(ECO_STAMPS)/views.pass $(UPF_LIBERTY)
+	@mkdir -p $(UPF_DIR)
+	@env UPF_DB=$(UPF_DB) UPF_SUPPLIES=$(UPF_DIR)/supplies.txt $(OPENROAD_RUN) tests/upf/supplies.tcl \
+	  > $(UPF_DIR)/supplies.log 2>&1 || { tail -n 20 $(UPF_DIR)/supplies.log; exit 1; }
+	@tail -n 1 $(UPF_DIR)/supplies.log
+
+check-upf: upf-supplies
+	$(UPF_CHECK) $(UPF_VIEWS)/$(DESIGN).upf
+
+# The faults: the RTL-level power intent of release 1.2, which names the trace
+# domain's level and the clamp control's pin; the views' own without the scan
+# outputs' strategy; without one trace domain cell; and with the sense flipped
+check-upf-fault: upf-supplies
+	@awk '/^set_isolation iso_trace_scan_outputs/ {skip = 1} skip && /^$$/ {skip = 0; next} !skip' \
+	  $(UPF_VIEWS)/$(DESIGN).upf > $(UPF_DIR)/no_scan_strategy.upf
+	@awk '/^create_power_domain PD_TRACE/ {drop = 1; print; next} drop && /^    \{/ {drop = 0; next} {print}' \
+	  $(UPF_VIEWS)/$(DESIGN).upf > $(UPF_DIR)/missing_cell.upf
+	@sed 's/-isolation_sense low/-isolation_sense high/' $(UPF_VIEWS)/$(DESIGN).upf > $(UPF_DIR)/sense_high.upf
+	@for fault in "$(VIEWS_UPF) elements: PD_TRACE names u_trace_domain," \
+	    "$(UPF_DIR)/no_scan_strategy.upf clamps: .*scan.* not from iso_trace_outputs's isolation signal" \
+	    "$(UPF_DIR)/missing_cell.upf supplies: .* is on VDD_TRACE in the layout but in PD_AON" \
+	    "$(UPF_DIR)/sense_high.upf clamps: .* does not clamp to 0 with its enable high"; do \
+	  upf=$${fault%% *}; expected=$${fault#* }; \
+	  echo "[check-upf-fault] $$upf"; \
+	  if $(UPF_CHECK) $$upf > $(UPF_DIR)/fault.log 2>&1; then \
+	    cat $(UPF_DIR)/fault.log; echo "[check-upf-fault] $$upf passed"; exit 1; fi; \
+	  grep "^FAIL" $(UPF_DIR)/fault.log | head -n 3; \
+	  grep -q "^FAIL $$expected" $(UPF_DIR)/fault.log || { echo "[check-upf-fault] no failure '$$expected'"; exit 1; }; \
+	done; \
+	echo "[check-upf-fault] all four planted faults failed the check"

@@ -103,6 +103,8 @@ for name in control-x power-cycle scan-shift cell-models; do
     check "eco-$name" make "check-$name" "${eco_sim[@]}"
     check "eco-$name-fault" make "check-$name-fault" "${eco_sim[@]}"
 done
+check eco-upf make check-upf
+check eco-upf-fault make check-upf-fault
 check eco-reset-paths make check-reset-paths
 check eco-reset-paths-fault make check-reset-paths-fault
 check eco-request-clear make check-request-clear
