@@ -38,23 +38,39 @@ foreach inst [$group getInsts] {
 }
 set elements [lsort $elements]
 
-# Find the scan outputs' drivers, the pins that the scan clamps isolate
+# Name a pin as the netlist does: after an escaped instance name a space
+# ends the name
+proc pin_name {iterm} {
+    set inst [netlist_name [[$iterm getInst] getName]]
+    set separator [expr {[string index $inst 0] eq "\\" ? " /" : "/"}]
+    return "$inst$separator[[$iterm getMTerm] getName]"
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+# Find the pins at which the scan outputs leave the trace domain, back from
+# each scan clamp through any buffers outside the domain
 set scan_pins {}
 foreach inst [$block getInsts] {
     if {![regexp {^u_isolation_clamp_scan\.bit_clamp\\\[\d+\\\]\.u_cell$} [$inst getName]]} {
         continue
     }
-    set net [[$inst findITerm A] getNet]
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers "[netlist_name [[$iterm getInst] getName]] /[[$iterm getMTerm] getName]"
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    while {[[$driver getInst] getGroup] ne $group} {
+        set buffer [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+            error "the scan clamp [$inst getName] is driven from [$buffer getName] outside the trace domain"
         }
+        set driver [driver_of [[$buffer findITerm A] getNet]]
     }
-    if {[llength $drivers] != 1} {
-        error "the scan clamp [$inst getName] has [llength $drivers] drivers"
-    }
-    lappend scan_pins [lindex $drivers 0]
+    lappend scan_pins [pin_name $driver]
 }
 if {[llength $scan_pins] != 4} {
     error "found [llength $scan_pins] scan clamps, not 4"
@@ -69,8 +85,8 @@ set file [open $views/$design.upf w]
 puts $file "# Next-fetch predictor power intent, as built
 # Written by the views step from the final database. Names are those of the
 # flat netlist of the same views. A name that holds more than a plain
-# identifier is a Verilog escaped identifier in braces, and a pin follows its
-# instance after a space.
+# identifier is a Verilog escaped identifier in braces, which a space ends
+# before a pin's /PIN.
 
 upf_version 2.1
 
