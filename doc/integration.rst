@@ -72,11 +72,11 @@ written from the same final database. ``PD_TRACE`` lists every cell of the
 netlist that the layout puts on ``VDD_TRACE`` (the trace domain's cells and
 the buffers that the flow added inside it), and ``PD_AON`` holds the rest.
 Names are those of the netlist. A name that holds more than a plain
-identifier is a Verilog escaped identifier in braces, and a pin follows its
-instance after a space (``{\u_trace_domain/_28936_ /Y}``). Two isolation
-strategies describe the clamps that the netlist already holds, one
-``AND2x2_ASAP7_75t_R`` on ``VDD`` for each trace-domain output, so no tool
-should insert more.
+identifier is a Verilog escaped identifier in braces, which a space ends
+before a pin (``{\u_trace_domain/fill.builder.history_byte1[2]$_DFF_P_ /QN}``,
+but ``{wire17119/Y}``). Two isolation strategies describe the clamps that
+the netlist already holds, one ``AND2x2_ASAP7_75t_R`` on ``VDD`` for each
+trace-domain output, so no tool should insert more.
 
 ======================  ===============================  =======================================
 Strategy                Isolation signal (low clamps)    Clamps
@@ -87,10 +87,27 @@ iso_trace_scan_outputs  ``u_isolation_clamp_scan.pass``  the four drivers of ``s
                                                          which also stay low outside test mode
 ======================  ===============================  =======================================
 
+Four trace-domain outputs reach their clamps through buffers that the flow
+added on ``VDD``, outside the domain, so those buffers take a floating input
+while ``VDD_TRACE`` is off. The clamps still hold their outputs low, but a
+power-aware check will report the four crossings as not isolated.
+
+======================  ========================================  ========================
+Output                  Always-on buffers before the clamp        Also drives
+======================  ========================================  ========================
+``raw_sweep_done``      ``load_slew15885``, ``wire15884``         trace-domain cells again
+``raw_hit_target0[9]``  ``wire15914``, ``wire15913``              \-
+``raw_hit_valid``       ``wire19421``, ``wire19420``              \-
+``scan_trace_out[0]``   ``load_slew19634``, ``wire19633``,        \-
+                        ``wire19632``
+======================  ========================================  ========================
+
 ``make check-upf`` reads the UPF against the netlist and the final
 database's supplies, and fails on a name that the netlist lacks, on a cell
-whose supply differs from its domain's, and on a clamp whose enable does not
-come from its strategy's isolation signal. Release 1.2's own views
+whose supply differs from its domain's, on an outside load of a trace-domain
+output that is not a clamp, and on a clamp whose enable does not come from
+its strategy's isolation signal. On release 1.3 it fails on exactly the four
+crossings above (run 25). Release 1.2's own views
 (``build/views``) carry the RTL-level UPF instead, whose ``PD_TRACE`` element
 and isolation signal name the RTL hierarchy and match nothing in the flat
 netlist, so take the UPF of release 1.3.

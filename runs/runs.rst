@@ -235,3 +235,12 @@ the figure.
      - 0
      - 0 router markers after the ECO's routing and after its repair round
      - 7 cells added, 3 removed, 0 moved, 34,082 nets rerouted; port skew 47.6 ps (goal 50)
+   * - 25 release run 1.3, the netlist's power intent
+     - feab12f
+     - sign-off of release 1.2 and of the ECO, both SIGNOFF PASS; check-upf fails on four trace outputs behind always-on buffers
+     - +19.3 (SS)
+     - 0.0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers after the ECO's routing and after its repair round
+     - 7 cells added, 3 removed, 0 moved, 34,082 nets rerouted; port skew 47.6 ps (goal 50); the same layout as run 24

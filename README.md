@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Routed and filled database of the ECO in run 24, release 1.3, supply meshes hidden](runs/final.png)
+![Routed and filled database of the ECO in run 25, release 1.3, supply meshes hidden](runs/final.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -29,19 +29,26 @@ that calls for it in its commit message.
 
 ## Release status
 
-Release 1.3 is an ECO of release 1.2, commit `b75bae2`, from run 24
-(`runs/24_release_1_3.rst`), one `RECORD=1 THREADS=10 make signoff` in a
-fresh clone with an empty build folder. In that run release 1.2's
-configuration ended in **SIGNOFF PASS** (28 passed) and the ECO's in
-**SIGNOFF PASS** (29 passed), every own check on both passed and caught its
-fault, and every mutant proof held (the script's "51 passed, 0 failed"). The only pending row is the floorplan check's
-utilization, as in release 1.2. Runs 22 and 23 were the release attempts
-before it: run 22's ECO missed its port skew goal (50.3 ps against 50 ps)
-after routing every clock net again, and run 23's repair step wrote its
-database after the extraction, which dropped the router's patches
-(`runs/23_release_1_3_patches_dropped.rst`). To rebuild release 1.3, check
-out `b75bae2` and run `RECORD=1 THREADS=10 make signoff`; the hand-off views
-come from the ECO's database, in `build/eco/views`.
+Release 1.3 is an ECO of release 1.2. Its layout is that of run 24
+(commit `b75bae2`, `runs/24_release_1_3.rst`), built again to the same
+figures in run 25 (`runs/25_release_1_3_upf.rst`), a `RECORD=1 THREADS=10
+make signoff` in a fresh clone of commit `feab12f`. From commit `a81e198`
+its hand-off views carry a UPF written against their flat netlist, which
+`make check-upf` reads against that netlist and the layout's supplies. In
+run 25 release 1.2's configuration ended in **SIGNOFF PASS** (28 passed)
+and the ECO's in **SIGNOFF PASS** (29 passed). Every own check on both passed
+and caught its fault, and every mutant proof held, but for `check-upf`
+on the ECO's views, which fails on four trace-domain outputs that reach
+their clamps through always-on buffers (open item below), so `make
+signoff` ends with 52 of its 53 steps passed. In that run the
+views' UPF was written again by the writer of `a81e198` on the run's final
+database, and the ECO's checks ran by hand beside each other, as the run
+record gives. The only pending row of the sign-off command is the
+floorplan check's utilization, as in release 1.2. To rebuild release 1.3,
+check out `a81e198` or later and run `RECORD=1 THREADS=10 make signoff`;
+the hand-off views come from the ECO's database, in `build/eco/views`.
+Run 24's views (commit `b75bae2`) carry release 1.2's RTL-level UPF, which
+names the RTL hierarchy and matches nothing in the flat netlist.
 
 Release 1.3 fixes a fault of release 1.2's AHB reset. There the bridge
 entered reset two `ahb_clk` edges after `ahb_reset_n` fell, and in those
@@ -113,6 +120,17 @@ between machines at a fixed thread count (+11.5 ps at SS in run 15 against
 
 ### Open items
 
+- Four trace-domain outputs (`raw_sweep_done`, `raw_hit_target0[9]`,
+  `raw_hit_valid` and the trace side of `scan_trace_out[0]`) reach their
+  clamps through two or three buffers that the flow added on `VDD`, outside
+  the domain, so `make check-upf` fails on release 1.3 (run 25). The
+  buffers take a floating input while `VDD_TRACE` is off. The clamps still
+  hold the outputs low. By reading of release 1.2's domain assignment of
+  added cells (`flow/scripts/domain.tcl`), the cause is that in a chain of
+  added buffers between a trace output and its clamp each buffer's domain
+  waits on its neighbour's (a buffer before the clamp on its driver's, the
+  driver on its load's), so none is decided and all are left always-on. Moving them into the domain is a
+  layout change, not made. The integration notes (section Views) list them.
 - Routing the ECO's touched nets alone among release 1.2's wires kept 15
   router markers at neighbouring pins in every round (`runs/22_release_1_3.rst`),
   so the ECO routes every signal net again from fresh guides (34,082 of
@@ -154,7 +172,7 @@ Figures that rest on the SRAM models (timing, power and drop) are
 estimates, because the fakeram macros have typical-only timing views and no
 power model.
 
-| Target | Limit | Release 1.3, run 24 | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
+| Target | Limit | Release 1.3, runs 24 and 25 | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
 |---|---|---|---|---|---|---|
 | Throughput | at most 2.0 cycles per trace | 2.0 | 2.0 | 2.0 | 2.0 | bench `test=workload` under `signoff` |
 | Redirect to prediction | at most 6 cycles | 4 | 4 | 4 | 4 | bench `test=redirect,paths` |
@@ -200,8 +218,8 @@ and supply checks, `signoff run --early` on the globally placed database,
 and the floorplan and scan check on the same database (and that check once
 on a planted fault), then applies the ECO's patches and runs the ECO
 configuration's lock, design and bench checks on the patched copy.
-`.ci/run` calls it. In a fresh clone of commit `7cbdfe6` with an empty
-HOME and `THREADS=3`, beside the release run 23, it passed in 7 min 29 s
+`.ci/run` calls it. In a fresh clone of commit `feab12f` with an empty
+HOME and `THREADS=3`, beside the release run 25, it passed in 16 min 9 s
 (7 passed, 0 failed).
 
 | Command | What it builds |
