@@ -30,11 +30,17 @@ were written (06:48), the ECO's part of the script, the same make targets
 with the same arguments, ran by hand in three lanes beside the ECO's
 sign-off command. The first lane's make was given no thread count, so its
 stamps saw a changed setting and it began to rebuild release 1.2's
-synthesis, floorplan and power grid. It was stopped in placement and run
-again at ``THREADS=10`` with release 1.2's ECO database held as built
-(``make -o build/flow/eco.odb``). Release 1.2's routed and final databases
-and every ECO database predate that rebuild and were not touched, and
-release 1.2's own sign-off had ended before it.
+synthesis, floorplan and power grid. Its check was stopped in placement and
+the lane's checks were run again at ``THREADS=10`` with release 1.2's ECO
+database held as built (``make -o build/flow/eco.odb``). The first lane
+itself kept going, though: its next check, again without a thread count,
+rebuilt release 1.2's placement and scan databases and was in the clock
+tree stage when it was found and stopped at 07:21, after every result
+below. Release 1.2's routed, ECO and final databases (written by 03:12) and
+every ECO database were not touched, and these are all that the ECO's
+checks and sign-off read. Release 1.2's own sign-off had ended before any
+of it. The log of ``eco-floorplan-fault`` was written by both lanes at once;
+its result (pass) is the second lane's make's exit status.
 
 ``check-upf`` then showed two faults of the UPF writer of feab12f: for
 ``scan_trace_out[0]`` it named the buffer ``wire19632``, which lies outside
