@@ -67,8 +67,17 @@ define eco_step
 	fi
 endef
 
-$(ECO_STAMPS)/scan_chains.hash: $(ECO_BASE_DB) FORCE
-	$(call stamp,eco_scan_chains $(SCAN_SETTINGS),$(ECO_BASE_DB) $(SDC_FILE) $(ECO_SCRIPTS)/scan_chains.tcl \
+# Every always-on buffer between a trace domain output and its clamps joins
+# the trace domain, inside its region, every other cell held
+$(ECO_STAMPS)/domain_cells.hash: $(ECO_BASE_DB) FORCE
+	$(call stamp,eco_domain_cells,$(ECO_BASE_DB) $(SDC_FILE) $(ECO_SCRIPTS)/domain_cells.tcl \
+	  $(ECO_SCRIPTS)/domain_chains.tcl $(COMMON_TCL))
+
+$(ECO_FLOW)/domain_cells.odb: $(ECO_STAMPS)/domain_cells.hash
+	$(call eco_step,domain_cells,$(SDC_FILE),$(ECO_SCRIPTS)/domain_cells.tcl)
+
+$(ECO_STAMPS)/scan_chains.hash: $(ECO_FLOW)/domain_cells.odb FORCE
+	$(call stamp,eco_scan_chains $(SCAN_SETTINGS),$(ECO_FLOW)/domain_cells.odb $(SDC_FILE) $(ECO_SCRIPTS)/scan_chains.tcl \
 	  $(ECO_SCRIPTS)/chains.tcl $(COMMON_TCL))
 
 $(ECO_FLOW)/scan_chains.odb: $(ECO_STAMPS)/scan_chains.hash
@@ -82,14 +91,15 @@ $(ECO_FLOW)/reset_flops.odb: $(ECO_STAMPS)/reset_flops.hash
 	$(call eco_step,reset_flops,$(SDC_FILE),$(ECO_SCRIPTS)/reset_flops.tcl)
 
 $(ECO_STAMPS)/place.hash: $(ECO_FLOW)/reset_flops.odb $(ECO_SRC)/design.json FORCE
-	$(call stamp,eco_place ECO_PLACE_PADDING=$(ECO_PLACE_PADDING),$(ECO_FLOW)/reset_flops.odb $(ECO_SDC) $(ECO_SCRIPTS)/place.tcl $(COMMON_TCL))
+	$(call stamp,eco_place ECO_PLACE_PADDING=$(ECO_PLACE_PADDING),$(ECO_FLOW)/reset_flops.odb $(ECO_SDC) $(ECO_SCRIPTS)/place.tcl \
+	  $(ECO_SCRIPTS)/domain_chains.tcl $(COMMON_TCL))
 
 $(ECO_FLOW)/place.odb: $(ECO_STAMPS)/place.hash
 	$(call eco_step,place,$(ECO_SDC),$(ECO_SCRIPTS)/place.tcl)
 
 $(ECO_STAMPS)/route.hash: $(ECO_FLOW)/place.odb FORCE
-	$(call stamp,eco_route $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/place.odb $(ECO_SDC) $(ECO_SCRIPTS)/route.tcl \
-	  $(ECO_SCRIPTS)/routing.tcl $(COMMON_TCL))
+	$(call stamp,eco_route $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/place.odb $(ECO_FLOW)/domain_nets.txt $(ECO_SDC) \
+	  $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/routing.tcl $(COMMON_TCL))
 
 $(ECO_FLOW)/routed.odb: $(ECO_STAMPS)/route.hash
 	$(call eco_step,route,$(ECO_SDC),$(ECO_SCRIPTS)/route.tcl)
@@ -97,7 +107,7 @@ $(ECO_FLOW)/routed.odb: $(ECO_STAMPS)/route.hash
 # Repair of any pin that the routed wires put over its slew or capacitance limit
 $(ECO_STAMPS)/repair.hash: $(ECO_FLOW)/routed.odb FORCE
 	$(call stamp,eco_repair $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS),$(ECO_FLOW)/routed.odb $(ECO_FLOW)/routed.spef $(ECO_SDC) \
-	  $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/routing.tcl $(COMMON_TCL))
+	  $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/routing.tcl $(ECO_SCRIPTS)/domain_chains.tcl $(COMMON_TCL))
 
 $(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/repair.hash
 	$(call eco_step,repair,$(ECO_SDC),$(ECO_SCRIPTS)/repair.tcl)
@@ -261,3 +271,40 @@ check-upf-fault: upf-supplies
 	  grep -q "^FAIL $$expected" $(UPF_DIR)/fault.log || { echo "[check-upf-fault] no failure '$$expected'"; exit 1; }; \
 	done; \
 	echo "[check-upf-fault] all four planted faults failed the check"
+
+# The ECO's trace domain rule on planted chains of added cells, and the
+# flow's own rule on the same, which must leave two chains always-on
+DOMAIN_DIR := build/own-eco/domain
+DOMAIN_RUN  = env ECO_SCRIPTS=$(ECO_SCRIPTS) $(OPENROAD_RUN)
+
+.PHONY: check-domain-chain check-domain-chain-fault check-domain-crossings check-domain-crossings-fault
+check-domain-chain:
+	@mkdir -p $(DOMAIN_DIR)
+	@$(DOMAIN_RUN) tests/domain/chain.tcl > $(DOMAIN_DIR)/chain.log 2>&1 || { cat $(DOMAIN_DIR)/chain.log; exit 1; }
+	@grep -v "^\[INFO" $(DOMAIN_DIR)/chain.log
+
+check-domain-chain-fault:
+	@mkdir -p $(DOMAIN_DIR)
+	@if env DOMAIN_RULE=flow $(DOMAIN_RUN) tests/domain/chain.tcl > $(DOMAIN_DIR)/chain_fault.log 2>&1; then \
+	  cat $(DOMAIN_DIR)/chain_fault.log; echo "[check-domain-chain-fault] the flow's rule passed"; exit 1; fi
+	@grep "^FAIL" $(DOMAIN_DIR)/chain_fault.log
+	@grep -q "^FAIL chain_a1 *aon" $(DOMAIN_DIR)/chain_fault.log && grep -q "^FAIL chain_a2 *aon" $(DOMAIN_DIR)/chain_fault.log || \
+	  { echo "[check-domain-chain-fault] the chain of two did not stay always-on"; exit 1; }
+	@echo "[check-domain-chain-fault] the flow's rule left the planted chains always-on"
+
+# No always-on cell between a trace output and its clamps on the ECO's final
+# database; the same query must fail on release 1.2's
+check-domain-crossings: $(ECO_FLOW)/final.odb
+	@mkdir -p $(DOMAIN_DIR)
+	@env CROSSINGS_DB=$(ECO_FLOW)/final.odb $(DOMAIN_RUN) tests/domain/crossings.tcl > $(DOMAIN_DIR)/crossings.log 2>&1 || \
+	  { grep -v "^\[INFO" $(DOMAIN_DIR)/crossings.log; exit 1; }
+	@grep -v "^\[INFO" $(DOMAIN_DIR)/crossings.log
+
+check-domain-crossings-fault: $(BUILD)/final.odb
+	@mkdir -p $(DOMAIN_DIR)
+	@if env CROSSINGS_DB=$(BUILD)/final.odb $(DOMAIN_RUN) tests/domain/crossings.tcl > $(DOMAIN_DIR)/crossings_fault.log 2>&1; then \
+	  cat $(DOMAIN_DIR)/crossings_fault.log; echo "[check-domain-crossings-fault] the query found none on release 1.2"; exit 1; fi
+	@grep "^FAIL\|^PD_TRACE" $(DOMAIN_DIR)/crossings_fault.log
+	@grep -q "^FAIL always-on cell between" $(DOMAIN_DIR)/crossings_fault.log || \
+	  { echo "[check-domain-crossings-fault] no always-on cell reported on release 1.2"; exit 1; }
+	@echo "[check-domain-crossings-fault] the query failed release 1.2's final database"

@@ -42,8 +42,9 @@ model = ["tb/macros/fakeram_256x64.v"]
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ahb_reset_synchronizer.first_stage$*", "u_ahb_reset_synchronizer.second_stage$*", "request$*"]
-reason = "the AHB reset ECO replaces the synchronizer's stages and the request flop with flops that clear on ahb_reset_n"
+except = ["u_ahb_reset_synchronizer.first_stage$*", "u_ahb_reset_synchronizer.second_stage$*", "request$*",
+  "load_slew15885", "wire15884", "wire15914", "wire15913", "wire19421", "wire19420", "load_slew19634", "wire19633", "wire19632"]
+reason = "the AHB reset ECO replaces the synchronizer's stages and the request flop with flops that clear on ahb_reset_n; the nine always-on buffers between trace domain outputs (raw_sweep_done, raw_hit_target0[9], raw_hit_valid, scan_trace_out[0]) and their clamps join the trace domain and move into its region"
 
 # Size of the ECO, from its edit list
 [[goal]]
@@ -60,7 +61,7 @@ max = 0        # no cell of release 1.2 changes size
 
 [[goal]]
 figure = "cells_moved"
-max = 0        # every cell of release 1.2 is held while the new cells are legalized
+max = 9        # the nine buffers between trace domain outputs and their clamps, moved into the trace domain's region; every other cell of release 1.2 is held while the moved and new cells are legalized
 
 [[goal]]
 figure = "nets_rerouted"

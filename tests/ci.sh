@@ -50,6 +50,11 @@ check early signoff run "$config" --early "$placed" -j 6 --out "$out/early"
 check floorplan make check-floorplan PLACED_DB="$placed"
 check floorplan-fault make check-floorplan-fault PLACED_DB="$placed"
 
+# The ECO's trace domain rule on planted chains of added cells, and the
+# flow's own rule on the same, which must fail
+check domain-chain make check-domain-chain
+check domain-chain-fault make check-domain-chain-fault
+
 # The ECO's configuration on the patched copy of the RTL and testbench
 check eco-source make eco-src
 check eco-function signoff run signoff/next_fetch_predictor_eco.toml --only lock,design,bench -j 6 --out "$out/eco"

@@ -103,6 +103,10 @@ for name in control-x power-cycle scan-shift cell-models; do
     check "eco-$name" make "check-$name" "${eco_sim[@]}"
     check "eco-$name-fault" make "check-$name-fault" "${eco_sim[@]}"
 done
+check eco-domain-chain make check-domain-chain
+check eco-domain-chain-fault make check-domain-chain-fault
+check eco-domain-crossings make check-domain-crossings
+check eco-domain-crossings-fault make check-domain-crossings-fault
 check eco-upf make check-upf
 check eco-upf-fault make check-upf-fault
 check eco-reset-paths make check-reset-paths

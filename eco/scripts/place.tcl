@@ -3,6 +3,7 @@ set input $::env(FLOW_DIR)/reset_flops.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/domain.tcl
+source $::env(ECO_SCRIPTS)/domain_chains.tcl
 
 # Hold every placed cell and note where it stands
 set held {}

@@ -3,6 +3,7 @@ set input $::env(FLOW_DIR)/routed.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/domain.tcl
+source $::env(ECO_SCRIPTS)/domain_chains.tcl
 source $::env(ECO_SCRIPTS)/routing.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {

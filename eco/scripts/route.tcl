@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 set_eco_routing_layers
 
 # Take the wires off every signal net and the touched clock nets, and route
-# them again from fresh guides
+# them again from fresh guides; the touched nets are those of the reset
+# edits and of the cells that joined the trace domain
 # Routed among release 1.2's wires, the touched nets left the same 15
 # markers at pins beside them after every round, whether the rounds took the
 # marked nets' wires off, every wire within 1.5 um, or moved the cells at the
@@ -20,7 +21,7 @@ set_eco_routing_layers
 # (port skew 50.3 ps at SS against 46.5 ps in release 1.2). Cells stay where
 # they are.
 set rerouted [dict create]
-set touched [split [string trim [exec cat $flow_dir/eco_nets.txt]] \n]
+set touched [lsort -unique [split [string trim "[exec cat $flow_dir/eco_nets.txt]\n[exec cat $flow_dir/domain_nets.txt]"] \n]]
 foreach name $touched {
     if {[$block findNet $name] eq "NULL"} {
         error "touched net $name is not in the database"

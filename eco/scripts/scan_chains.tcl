@@ -1,5 +1,5 @@
 # Scan chains around the AHB reset flops
-set input $::env(ECO_BASE_DB)
+set input $::env(FLOW_DIR)/domain_cells.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(ECO_SCRIPTS)/chains.tcl
