@@ -217,10 +217,11 @@ which runs the lock, design, testbench, mutant and coverage checks of
 and supply checks, `signoff run --early` on the globally placed database,
 and the floorplan and scan check on the same database (and that check once
 on a planted fault), then applies the ECO's patches and runs the ECO
-configuration's lock, design and bench checks on the patched copy.
-`.ci/run` calls it. In a fresh clone of commit `feab12f` with an empty
-HOME and `THREADS=3`, beside the release run 25, it passed in 16 min 9 s
-(7 passed, 0 failed).
+configuration's lock, design and bench checks on the patched copy, and
+`check-domain-chain` with its fault.
+`.ci/run` calls it. In a fresh clone of commit `38d96ac` with an empty
+HOME and `THREADS=3`, beside the release run 26, it passed in 20 min 56 s
+(9 passed, 0 failed).
 
 | Command | What it builds |
 |---|---|
@@ -236,9 +237,11 @@ HOME and `THREADS=3`, beside the release run 25, it passed in 16 min 9 s
 | `make bench` | the testbench runs under `signoff` |
 | `make eco-src` | the copy of the RTL, constraints, testbench and test data with the patches in `eco/` applied, in `build/eco/src`, and its design description `build/eco/design.json` |
 | `make eco-synth` | the patched RTL synthesized, `build/eco/synth/synth.v`, the reference of the ECO's equivalence |
-| `make eco` | also, after release 1.2's stage above, the ECO on release 1.2's routed database, one step a session: chains rebalanced around the three flops, the clear flops and tie cells, legalization of the new cells with every other cell held, routing of every signal net and the touched clock nets from fresh guides with the other clock nets' wires kept, and a repair of any pin over its slew or capacitance limit (a buffer, legalized alone, then every signal net routed again from fresh guides, the pins counted again, up to two rounds), in `build/eco/flow` |
+| `make eco` | also, after release 1.2's stage above, the ECO on release 1.2's routed database, one step a session: every always-on buffer between a trace-domain output and its clamps moved into the trace domain (its group, region and supply) with every other cell held, chains rebalanced around the three flops, the clear flops and tie cells, legalization of the new cells with every other cell held, routing of every signal net and the touched clock nets from fresh guides with the other clock nets' wires kept, and a repair of any pin over its slew or capacitance limit (a buffer, legalized alone, then every signal net routed again from fresh guides, the pins counted again, up to two rounds), in `build/eco/flow` |
 | `make eco-finish`, `make eco-views`, `make eco-gating` | the ECO's filled database, GDS and picture, its hand-off views in `build/eco/views`, and its clock-gating checks, by the flow's own scripts; the views' UPF is written from the final database against the flat netlist (`eco/scripts/upf.tcl`) |
 | `make check-upf` | the power intent of the ECO's views against their netlist and the final database's supplies: every name in the UPF found in the netlist, every cell on its domain's primary supply, and every load outside the trace domain of a trace domain output a clamp whose enable comes through buffers from the isolation signal of the strategy that covers it, and that clamps to its value at its sense; `-fault` runs it on release 1.2's RTL-level UPF and on three edited copies of the views' own (no scan strategy, one trace domain cell left out, the sense flipped), each of which must fail |
+| `make check-domain-chain` | the ECO's rule for added cells (`eco/scripts/domain_chains.tcl`) on planted chains of added buffers around trace-domain outputs, clamps and their enable: each cell must take its listed domain and no always-on cell may stand between a trace output and its clamp; `-fault` runs the flow's own rule on the same chains, which leaves the chains between trace outputs and clamps always-on and must fail |
+| `make check-domain-crossings` | the query for always-on cells between trace-domain outputs and their clamps on the ECO's final database, which must find none; `-fault` runs it on release 1.2's final database, where it must find some |
 | `make check-reset-paths` | the ECO's own timing of the AHB reset assertion through the clear arcs, at both corners; `-fault` runs it on release 1.2's database and on a delayed clear, both of which must fail |
 | `make check-request-clear` | the proof that the request flop's D is low whenever the bridge is in reset and that the reset lasts two edges past the release; `-fault` gives two counterexamples |
 | `make signoff` | release 1.2's stages to the views and its whole `signoff` run with the project's own checks and mutant proofs, then the ECO, its `signoff` run and the own checks on its netlist and database |
@@ -269,7 +272,8 @@ database, the floorplan and scan check with `FLOORPLAN_CHAINS=1` (every scan
 flop on one chain, each domain's chains within one flop, the clear flops
 off the chains; `check-floorplan-chains-fault` moves a flop between chains),
 `check-cell-models` (the simulation models of `DFFASRHQNx1` clear, set and
-clock; its fault cuts the clear), `check-upf`, `check-reset-paths` and
+clock; its fault cuts the clear), `check-domain-chain`,
+`check-domain-crossings`, `check-upf`, `check-reset-paths` and
 `check-request-clear`. `make check-bumps` holds the power
 sources in `signoff/next_fetch_predictor.bumps.toml` to the bumps that the
 power grid stage placed; `make bumps` writes that file.
