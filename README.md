@@ -43,10 +43,12 @@ their clamps through always-on buffers (open item below), so `make
 signoff` ends with 52 of its 53 steps passed. In that run the
 views' UPF was written again by the writer of `a81e198` on the run's final
 database, and the ECO's checks ran by hand beside each other, as the run
-record gives. The only pending row of the sign-off command is the
-floorplan check's utilization, as in release 1.2. To rebuild release 1.3,
-check out `a81e198` or later and run `RECORD=1 THREADS=10 make signoff`;
-the hand-off views come from the ECO's database, in `build/eco/views`.
+record gives. Besides the floorplan check's utilization, as in release
+1.2, `signoff/pending` lists `check-upf`'s miss. To rebuild release 1.3 as
+run 25 built it, check out `a81e198` and run `RECORD=1 THREADS=10 make
+signoff`; the hand-off views come from the ECO's database, in
+`build/eco/views`. From commit `38d96ac` the ECO also moves the nine
+buffers of that miss into the trace domain (open item below).
 Run 24's views (commit `b75bae2`) carry release 1.2's RTL-level UPF, which
 names the RTL hierarchy and matches nothing in the flat netlist.
 
@@ -120,17 +122,20 @@ between machines at a fixed thread count (+11.5 ps at SS in run 15 against
 
 ### Open items
 
-- Four trace-domain outputs (`raw_sweep_done`, `raw_hit_target0[9]`,
-  `raw_hit_valid` and the trace side of `scan_trace_out[0]`) reach their
-  clamps through two or three buffers that the flow added on `VDD`, outside
-  the domain, so `make check-upf` fails on release 1.3 (run 25). The
-  buffers take a floating input while `VDD_TRACE` is off. The clamps still
-  hold the outputs low. By reading of release 1.2's domain assignment of
-  added cells (`flow/scripts/domain.tcl`), the cause is that in a chain of
-  added buffers between a trace output and its clamp each buffer's domain
-  waits on its neighbour's (a buffer before the clamp on its driver's, the
-  driver on its load's), so none is decided and all are left always-on. Moving them into the domain is a
-  layout change, not made. The integration notes (section Views) list them.
+- In release 1.3's views as run 25 built them, four trace-domain outputs
+  (`raw_sweep_done`, `raw_hit_target0[9]`, `raw_hit_valid` and the trace
+  side of `scan_trace_out[0]`) reach their clamps through nine buffers that
+  release 1.2's flow added on `VDD`, outside the domain, so `make check-upf`
+  fails on them (pending). The buffers take a floating input while
+  `VDD_TRACE` is off; the clamps still hold the outputs low. Release 1.2's
+  rule for added cells (`flow/scripts/domain.tcl`) leaves every cell of a
+  chain of two or more added buffers between a trace output and its clamp
+  always-on, since each waits on its neighbour's domain. Release 1.2's flow
+  stays frozen, so the mend is in the ECO from commit `38d96ac`: its rule
+  decides such a chain as a whole (`eco/scripts/domain_chains.tcl`), and its
+  first step moves the nine buffers into the trace domain. No release run of
+  that commit had finished when this was written. Release 1.2's own layout,
+  rebuilt from its flow, keeps the crossings.
 - Routing the ECO's touched nets alone among release 1.2's wires kept 15
   router markers at neighbouring pins in every round (`runs/22_release_1_3.rst`),
   so the ECO routes every signal net again from fresh guides (34,082 of
