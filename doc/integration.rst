@@ -18,7 +18,7 @@ every view described here.
 
 Release 1.3 changes only the AHB reset, as a functional ECO on release 1.2's
 routed database (run 21). The figures in this guide are release 1.2's from
-run 21, and the table of figures below adds the ECO's from run 24.
+run 21, and the table of figures below adds the ECO's from run 26.
 
 Views
 -----
@@ -70,7 +70,8 @@ set of RC rules. The views stage extracts once and copies the file.
 The UPF describes the power intent of the flat netlist beside it and is
 written from the same final database. ``PD_TRACE`` lists every cell of the
 netlist that the layout puts on ``VDD_TRACE`` (the trace domain's cells and
-the buffers that the flow added inside it), and ``PD_AON`` holds the rest.
+the buffers added inside it, those between a trace-domain output and its
+clamp included), and ``PD_AON`` holds the rest.
 Names are those of the netlist. A name that holds more than a plain
 identifier is a Verilog escaped identifier in braces, which a space ends
 before a pin (``{\u_trace_domain/fill.builder.history_byte1[2]$_DFF_P_ /QN}``,
@@ -87,27 +88,14 @@ iso_trace_scan_outputs  ``u_isolation_clamp_scan.pass``  the four drivers of ``s
                                                          which also stay low outside test mode
 ======================  ===============================  =======================================
 
-Four trace-domain outputs reach their clamps through buffers that the flow
-added on ``VDD``, outside the domain, so those buffers take a floating input
-while ``VDD_TRACE`` is off. The clamps still hold their outputs low, but a
-power-aware check will report the four crossings as not isolated.
-
-======================  ========================================  ========================
-Output                  Always-on buffers before the clamp        Also drives
-======================  ========================================  ========================
-``raw_sweep_done``      ``load_slew15885``, ``wire15884``         trace-domain cells again
-``raw_hit_target0[9]``  ``wire15914``, ``wire15913``              \-
-``raw_hit_valid``       ``wire19421``, ``wire19420``              \-
-``scan_trace_out[0]``   ``load_slew19634``, ``wire19633``,        \-
-                        ``wire19632``
-======================  ========================================  ========================
-
 ``make check-upf`` reads the UPF against the netlist and the final
 database's supplies, and fails on a name that the netlist lacks, on a cell
 whose supply differs from its domain's, on an outside load of a trace-domain
 output that is not a clamp, and on a clamp whose enable does not come from
-its strategy's isolation signal. On release 1.3 it fails on exactly the four
-crossings above (run 25). Release 1.2's own views
+its strategy's isolation signal. On release 1.3's views it passes (run
+26): 19,961 ``PD_TRACE`` cells, 0 supply differences, 152 + 4 clamps, and no
+always-on cell between a trace-domain output and its clamp. Release 1.2's
+own layout keeps nine such buffers, and its own views
 (``build/views``) carry the RTL-level UPF instead, whose ``PD_TRACE`` element
 and isolation signal name the RTL hierarchy and match nothing in the flat
 netlist, so take the UPF of release 1.3.
@@ -451,10 +439,10 @@ of which other logic        5.6 mW     run 21
 power, trace isolated       72.1 mW    run 21  bench run ``test=isolation``
 setup slack, SS             +12.2 ps   run 21  func_on and func_iso; shift met
 hold slack, FF              +5.6 ps    run 21  every mode
-power, peak workload        74.9 mW    run 24  the ECO, typical corner, func_on
-setup slack, SS             +19.3 ps   run 24  the ECO, func_on and func_iso
-hold slack, FF              +7.7 ps    run 24  the ECO, every mode
-port skew, SS               47.6 ps    run 24  the ECO; limit 55.55 ps
+power, peak workload        74.9 mW    run 26  the ECO, typical corner, func_on
+setup slack, SS             +21.8 ps   run 26  the ECO, func_on and func_iso
+hold slack, FF              +1.5 ps    run 26  the ECO, every mode
+port skew, SS               46.5 ps    run 26  the ECO; limit 55.55 ps
 ==========================  =========  ======  ======================================
 
 The items below are known and open.

@@ -424,7 +424,9 @@ Every output of ``trace_domain`` passes an AND gate of the always-on domain
 inverse of the clamp control. The gates of the four trace scan outputs also
 close outside ``test_mode``, so their other input is low unless ``test_mode``
 is set and the clamp control is clear. Inputs of the trace domain need no
-clamp.
+clamp. A buffer that the layout adds between a trace-domain output
+and its clamp belongs to PD_TRACE, so each clamp is the first always-on load
+of its output.
 
 ``power_control`` keeps the clamp control and the trace domain's clock and
 reset:

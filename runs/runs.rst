@@ -244,3 +244,12 @@ the figure.
      - 0
      - 0 router markers after the ECO's routing and after its repair round
      - 7 cells added, 3 removed, 0 moved, 34,082 nets rerouted; port skew 47.6 ps (goal 50); the same layout as run 24
+   * - 26 release run 1.3, trace domain buffers
+     - 38d96ac
+     - sign-off of release 1.2 and of the ECO, both SIGNOFF PASS; the nine always-on buffers between trace outputs and clamps moved into the trace domain; check-upf passes
+     - +21.8 (SS)
+     - 0.0
+     - +1.5 (FF)
+     - 0
+     - 0 router markers after the ECO's routing; no pin over a limit, so no repair round
+     - 6 cells added, 3 removed, 9 moved, 34,103 nets rerouted; port skew 46.5 ps (goal 50)

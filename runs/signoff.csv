@@ -25,17 +25,17 @@ next_fetch_predictor_eco,bench_redirect_latency_cycles,4
 next_fetch_predictor_eco,bench_resume_cycles,278
 next_fetch_predictor_eco,bench_steady_from_ns,2159.4
 next_fetch_predictor_eco,bench_steady_to_ns,6605.6
-next_fetch_predictor_eco,cell_area_um2,5386.06
+next_fetch_predictor_eco,cell_area_um2,5385.98
 next_fetch_predictor_eco,core_area_um2,33536.3
 next_fetch_predictor_eco,die_area_um2,35232.7
 next_fetch_predictor_eco,die_aspect,1.96452
 next_fetch_predictor_eco,excepted_endpoints,2264
 next_fetch_predictor_eco,exceptions,11
-next_fetch_predictor_eco,hold_slack_ns,0.007745
+next_fetch_predictor_eco,hold_slack_ns,0.001533
 next_fetch_predictor_eco,max_delays_ns,11.111
 next_fetch_predictor_eco,period_ns,1.111
-next_fetch_predictor_eco,power_mw,74.8615
-next_fetch_predictor_eco,setup_slack_ns,0.019265
+next_fetch_predictor_eco,power_mw,74.8549
+next_fetch_predictor_eco,setup_slack_ns,0.021787
 next_fetch_predictor_eco,synth_cells,31961
 next_fetch_predictor_eco,timed_endpoints,39113
-next_fetch_predictor_eco,wire_length_um,427844
+next_fetch_predictor_eco,wire_length_um,427801

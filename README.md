@@ -8,7 +8,7 @@ trace table in eight 256x128 banks, on a supply (`VDD_TRACE`) that the
 package regulator removes in the core's efficiency state, and a 512-entry
 fallback table in two 256x64 banks that keeps predicting while it is off.
 
-![Routed and filled database of the ECO in run 25, release 1.3, supply meshes hidden](runs/final.png)
+![Routed and filled database of the ECO in run 26, release 1.3, supply meshes hidden](runs/final.png)
 
 The specification (`doc/specification.rst`), the interface guide
 (`doc/interface.rst`) and the unit interfaces (`doc/units.rst`) describe the
@@ -29,28 +29,21 @@ that calls for it in its commit message.
 
 ## Release status
 
-Release 1.3 is an ECO of release 1.2. Its layout is that of run 24
-(commit `b75bae2`, `runs/24_release_1_3.rst`), built again to the same
-figures in run 25 (`runs/25_release_1_3_upf.rst`), a `RECORD=1 THREADS=10
-make signoff` in a fresh clone of commit `feab12f`. From commit `a81e198`
-its hand-off views carry a UPF written against their flat netlist, which
-`make check-upf` reads against that netlist and the layout's supplies. In
-run 25 release 1.2's configuration ended in **SIGNOFF PASS** (28 passed)
-and the ECO's in **SIGNOFF PASS** (29 passed). Every own check on both passed
-and caught its fault, and every mutant proof held, but for `check-upf`
-on the ECO's views, which fails on four trace-domain outputs that reach
-their clamps through always-on buffers (open item below), so `make
-signoff` ends with 52 of its 53 steps passed. In that run the
-views' UPF was written again by the writer of `a81e198` on the run's final
-database, and the ECO's checks ran by hand beside each other, as the run
-record gives. Besides the floorplan check's utilization, as in release
-1.2, `signoff/pending` lists `check-upf`'s miss. To rebuild release 1.3 as
-run 25 built it, check out `a81e198` and run `RECORD=1 THREADS=10 make
-signoff`; the hand-off views come from the ECO's database, in
-`build/eco/views`. From commit `38d96ac` the ECO also moves the nine
-buffers of that miss into the trace domain (open item below).
-Run 24's views (commit `b75bae2`) carry release 1.2's RTL-level UPF, which
-names the RTL hierarchy and matches nothing in the flat netlist.
+Release 1.3 is an ECO of release 1.2, commit `38d96ac`, from run 26
+(`runs/26_release_1_3_trace_buffers.rst`): one `RECORD=1 THREADS=10 make
+signoff` in a fresh clone of that commit with an empty build folder, nothing
+run by hand, which also wrote the hand-off views. Release 1.2's
+configuration ended in **SIGNOFF PASS** (28 passed) and the ECO's in
+**SIGNOFF PASS** (29 passed); every own check on both passed and caught its
+planted fault, `check-upf` on the ECO's views included. The only pending
+row is the floorplan check's utilization, as in release 1.2. To rebuild
+release 1.3, check out `38d96ac` or later and run `RECORD=1 THREADS=10 make
+signoff`; the hand-off views, with a UPF written against their flat
+netlist, come from the ECO's database, in `build/eco/views`. Before
+`38d96ac` the ECO left nine always-on buffers between four trace-domain
+outputs and their clamps (runs 24 and 25, commit `a81e198`); release 1.2's
+own layout, rebuilt from its flow, keeps them, so take the views of release
+1.3.
 
 Release 1.3 fixes a fault of release 1.2's AHB reset. There the bridge
 entered reset two `ahb_clk` edges after `ahb_reset_n` fell, and in those
@@ -63,17 +56,21 @@ address phase, raises no request and captures no write data
 (`doc/interface.rst`, section AHB reset; `ahb_reset_n` must stay low for at
 least one `ahb_clk` period). The bench test `ahb_reset_window` drives the
 case and fails on release 1.2. The change is a scripted edit of release
-1.2's routed database (`eco/`): the three scan flops leave the chains and
+1.2's routed database (`eco/`): the nine always-on buffers that release
+1.2's flow left between trace-domain outputs and their clamps move into the
+trace domain, the three scan flops leave the chains and
 are replaced, two flops move between chains to keep them balanced, the six
 new cells are legalized with every other cell held, and every signal net and
 the touched clock nets are routed again from fresh guides, since routing the
 touched nets alone among the old wires left router markers that no repair
 round cleared; the 732 untouched clock nets keep their wires, which holds
-the port skew at 47.6 ps. The one pin that the new wires put over its
-capacitance limit is buffered, and the signal nets are routed again. Its sign-off
+the port skew at 46.5 ps. A pin that the new wires put over its
+slew or capacitance limit is buffered and the signal nets are routed again;
+in run 26 there was none. Its sign-off
 configuration, `signoff/next_fetch_predictor_eco.toml`, holds it to release
 1.2's database (ports, pins, outline, placement and clock tree, the three
-replaced flops as exceptions; 7 cells added, 3 removed, 0 moved) and proves its netlist equal
+replaced flops and the nine moved buffers as exceptions; 6 cells added, 3
+removed, 9 moved in run 26) and proves its netlist equal
 to the patched RTL resynthesized. The ECO's own reset-path report times the
 assertion through the clear arcs, which sign-off's timing does not.
 
@@ -122,24 +119,16 @@ between machines at a fixed thread count (+11.5 ps at SS in run 15 against
 
 ### Open items
 
-- In release 1.3's views as run 25 built them, four trace-domain outputs
-  (`raw_sweep_done`, `raw_hit_target0[9]`, `raw_hit_valid` and the trace
-  side of `scan_trace_out[0]`) reach their clamps through nine buffers that
-  release 1.2's flow added on `VDD`, outside the domain, so `make check-upf`
-  fails on them (pending). The buffers take a floating input while
-  `VDD_TRACE` is off; the clamps still hold the outputs low. Release 1.2's
-  rule for added cells (`flow/scripts/domain.tcl`) leaves every cell of a
-  chain of two or more added buffers between a trace output and its clamp
-  always-on, since each waits on its neighbour's domain. Release 1.2's flow
-  stays frozen, so the mend is in the ECO from commit `38d96ac`: its rule
-  decides such a chain as a whole (`eco/scripts/domain_chains.tcl`), and its
-  first step moves the nine buffers into the trace domain. No release run of
-  that commit had finished when this was written. Release 1.2's own layout,
-  rebuilt from its flow, keeps the crossings.
+- Release 1.2's flow assigns every cell of a chain of two or more added
+  buffers between a trace-domain output and its clamp to the always-on
+  domain (`flow/scripts/domain.tcl`), and release 1.2's layout has nine
+  such buffers on `VDD`. Release 1.2's flow stays frozen; the ECO's rule
+  (`eco/scripts/domain_chains.tcl`) and its first step put them in the
+  trace domain for release 1.3.
 - Routing the ECO's touched nets alone among release 1.2's wires kept 15
   router markers at neighbouring pins in every round (`runs/22_release_1_3.rst`),
   so the ECO routes every signal net again from fresh guides (34,082 of
-  39,207 nets changed, run 24), twice where a pin is over a limit.
+  34,103 nets changed, run 26), twice where a pin is over a limit.
 - A core port's transfer taken in the two edges before the core's
   synchronized reset leaves no effect past the reset, by reading of the RTL
   (`doc/specification.rst`, section Core reset); no bench test drives a
@@ -147,8 +136,10 @@ between machines at a fixed thread count (+11.5 ps at SS in run 15 against
 
 - The floorplan check's utilization is 51.5% against 54% within 2%, as the
   outline stays fixed while gating took the enable muxes off (pending).
-- Hold at the fast corner is thin: +7.7 ps for the ECO in run 24, +5.6 ps
-  in run 21 (+7.0 ps in run 18). The VSS drop reads 2.31% of the supply
+- Hold at the fast corner is thin: +1.5 ps for the ECO in run 26, on a
+  path inside the trace domain's fill unit away from the moved buffers
+  (cause not analysed; +7.7 ps in run 25), +5.6 ps for release 1.2 in run
+  21. The VSS drop reads 2.31% of the supply
   against 2.4%.
 - The flow's clock tree draws 3.30 mW against 2.39 mW in run 18, since its
   leaves are smaller and 84 delay buffers balance them.
@@ -177,27 +168,27 @@ Figures that rest on the SRAM models (timing, power and drop) are
 estimates, because the fakeram macros have typical-only timing views and no
 power model.
 
-| Target | Limit | Release 1.3, runs 24 and 25 | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
+| Target | Limit | Release 1.3, run 26 | Release 1.2, run 21 | Release 1.1, run 18 | Release 1.0, run 14 | Source |
 |---|---|---|---|---|---|---|
 | Throughput | at most 2.0 cycles per trace | 2.0 | 2.0 | 2.0 | 2.0 | bench `test=workload` under `signoff` |
 | Redirect to prediction | at most 6 cycles | 4 | 4 | 4 | 4 | bench `test=redirect,paths` |
 | Trace predictions after power-good | at most 300 cycles | 278 | 278 | 278 | 278 | bench `test=power_cycle`, `make check-power-cycle` |
-| Size | about 50,000 instances (estimate) | 31,961 cells at synthesis of the patched RTL, 38,445 placed cells | 31,724 cells at synthesis, 38,441 placed cells (fill, decap and taps aside) | 31,724 and 42,795 | 40,376 and 46,129 | `signoff`, `make check-slvt` |
-| Power at the peak workload (goal) | at most 77.5 mW | 74.86 mW, 62.64 mW of it the SRAM estimate | 74.89 mW, 62.64 mW of it the SRAM estimate | 74.06 mW | 80.34 mW | `signoff`, `make power-groups` |
-| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +19.3 ps in func_on and func_iso; shift met | +12.2 ps in func_on and func_iso; shift met | +12.7 ps | +13.6 ps | `signoff` |
-| Hold slack, FF | 0 | +7.7 ps | +5.6 ps | +7.0 ps | +8.2 ps | `signoff` |
-| Port skew at port registers (goal 50 ps) | 5% of the period (55.55 ps) | 47.6 ps at SS, 36.9 ps at TT, 31.3 ps at FF | 46.5 ps at SS, 36.1 ps at TT, 30.6 ps at FF | 55.47, 55.20 and **55.70 ps (miss)** | 46.3, 34.6 and 28.4 ps | `signoff` |
-| Clock slew at TT (goal 54 ps) | 60 ps | 43.7 ps | 42.5 ps | **66.9 ps on 7 pins (miss)** | met | `signoff` |
-| Pin capacitance | Liberty limits | 83.2% of its limit at worst | 95.6% of its limit at worst | **one data pin 0.4% over (miss)** | met | `signoff` |
+| Size | about 50,000 instances (estimate) | 31,961 cells at synthesis of the patched RTL, 38,444 placed cells | 31,724 cells at synthesis, 38,441 placed cells (fill, decap and taps aside) | 31,724 and 42,795 | 40,376 and 46,129 | `signoff`, `make check-slvt` |
+| Power at the peak workload (goal) | at most 77.5 mW | 74.85 mW, 62.64 mW of it the SRAM estimate | 74.89 mW, 62.64 mW of it the SRAM estimate | 74.06 mW | 80.34 mW | `signoff`, `make power-groups` |
+| Setup slack at 900 MHz, SS, 5% OCV, 33 ps | 0 | +21.8 ps in func_on and func_iso; shift met | +12.2 ps in func_on and func_iso; shift met | +12.7 ps | +13.6 ps | `signoff` |
+| Hold slack, FF | 0 | +1.5 ps | +5.6 ps | +7.0 ps | +8.2 ps | `signoff` |
+| Port skew at port registers (goal 50 ps) | 5% of the period (55.55 ps) | 46.5 ps at SS, 36.0 ps at TT, 30.4 ps at FF | 46.5 ps at SS, 36.1 ps at TT, 30.6 ps at FF | 55.47, 55.20 and **55.70 ps (miss)** | 46.3, 34.6 and 28.4 ps | `signoff` |
+| Clock slew at TT (goal 54 ps) | 60 ps | 44.0 ps | 42.5 ps | **66.9 ps on 7 pins (miss)** | met | `signoff` |
+| Pin capacitance | Liberty limits | 93.4% of its limit at worst | 95.6% of its limit at worst | **one data pin 0.4% over (miss)** | met | `signoff` |
 | Outline | about 2:1 at 54% | the same | 258.768 x 129.6 um core, fixed at RTL freeze; **51.5% with the synthesized cells (open, pending)** | the same | 53.9% and 56.4% | `make check-floorplan`, `make check-outline`, `signoff` goals |
-| SLVT share | at most 32% of cells | 1.8% (692 of 38,445) | 1.8% (692 of 38,441) | 1.3% | 1.0% | `make check-slvt` |
-| Core clock insertion delay | at most 350 ps | 290.2 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 290.4 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 331.6 ps | 305.4 ps | `make check-insertion` |
+| SLVT share | at most 32% of cells | 1.8% (692 of 38,444) | 1.8% (692 of 38,441) | 1.3% | 1.0% | `make check-slvt` |
+| Core clock insertion delay | at most 350 ps | 283.4 ps at most of 5,831 sinks (mean of early and late; late arrival up to 303.8 ps), SRAM clock pins included, extracted wires | 290.4 ps to the worst of 5,831 sinks, SRAM clock pins included, extracted wires | 331.6 ps | 305.4 ps | `make check-insertion` |
 | Gate levels on a register's clock path | at most 1 | the same | 1 (5,057 registers), 0 (852) | the same | 1 | clock tree report, `make check-gates` |
-| Gating setup and hold at ENA | 0 | +53.5 ps at SS, +89.5 ps at FF, func_on and func_iso | +59.2 ps at SS, +90.7 ps at FF, func_on and func_iso | +90.2 and +90.3 ps | one gate | `make gating` |
-| Static IR drop at peak | at most 2.4% per rail | VSS 2.31%, VDD 1.17%, VDD_TRACE 0.85% (estimate) | VSS 2.32%, VDD 1.16%, VDD_TRACE 0.85% (estimate) | 2.16, 1.03 and 1.01% | 1.94, 1.01 and 0.89% | `signoff` |
+| Gating setup and hold at ENA | 0 | +49.5 ps at SS, +91.2 ps at FF, func_on and func_iso | +59.2 ps at SS, +90.7 ps at FF, func_on and func_iso | +90.2 and +90.3 ps | one gate | `make gating` |
+| Static IR drop at peak | at most 2.4% per rail | VSS 2.31%, VDD 1.15%, VDD_TRACE 0.85% (estimate) | VSS 2.32%, VDD 1.16%, VDD_TRACE 0.85% (estimate) | 2.16, 1.03 and 1.01% | 1.94, 1.01 and 0.89% | `signoff` |
 | Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 on the patched RTL and bench | 28 of 30, 19 of 20; survivors 8, 22 and 93 proved equal by `make formal-mutants` | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | `signoff`, `make formal-mutants` |
 | Line and branch coverage | 90% | 99.0% of lines, 98.8% of branches | 98.8% of lines, 98.8% of branches | the same | 98.4% and 98.8% | `signoff` |
-| Timing model against the block | within 3 ps a port | 0.0 ps at every compared port (output hold not compared) | 0.0 ps at every compared port | **outputs up to 5.2 ps optimistic (miss)** | within 2.4 ps | `make check-model` |
+| Timing model against the block | within 3 ps a port | every compared port within 3 ps (output hold not compared) | 0.0 ps at every compared port | **outputs up to 5.2 ps optimistic (miss)** | within 2.4 ps | `make check-model` |
 
 The router left 0 markers after its tenth iteration; global routing had no
 overflow, and the DRC deck left no marker of a rule that stock blocks keep.
