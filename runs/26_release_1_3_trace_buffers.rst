@@ -84,8 +84,7 @@ every signal net, was not analysed in this run. The worst pin capacitance
 is ``u_trace_domain/_17705_/Y`` at 21.51 fF against 23.04 fF, the pin that
 run 25's repair buffered.
 
-Every other own check of both configurations that had ended passed and
-caught its planted fault, and release 1.2's mutant proofs held. When this
-record was written the ECO's mutant proofs (``eco-formal``, the script's
-last step) were still running, with every proof and fault copy ended so far
-as expected.
+Every other own check of both configurations passed and caught its planted
+fault, and every mutant proof held on both. The script ended at 14:36::
+
+    57 passed, 0 failed

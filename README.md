@@ -34,10 +34,9 @@ Release 1.3 is an ECO of release 1.2, commit `38d96ac`, from run 26
 signoff` in a fresh clone of that commit with an empty build folder, nothing
 run by hand, which also wrote the hand-off views. Release 1.2's
 configuration ended in **SIGNOFF PASS** (28 passed) and the ECO's in
-**SIGNOFF PASS** (29 passed); every own check on both that had ended when
-this was written passed and caught its planted fault, `check-upf` on the
-ECO's views included, and the ECO's mutant proofs, the last step, were
-still running. The only pending
+**SIGNOFF PASS** (29 passed); every own check on both passed and caught its
+planted fault, `check-upf` on the ECO's views included, and every mutant
+proof held, so `make signoff` ended with all 57 of its steps passed. The only pending
 row is the floorplan check's utilization, as in release 1.2. To rebuild
 release 1.3, check out `38d96ac` or later and run `RECORD=1 THREADS=10 make
 signoff`; the hand-off views, with a UPF written against their flat
