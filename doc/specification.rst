@@ -890,15 +890,17 @@ copy under ``build/eco/src``.
 A fresh synthesis of the patched RTL would differ from the routed netlist
 almost everywhere, with no scan chains, clock tree or repair buffers and new
 cell names, and no tool merges a netlist into a placed database. The ECO is
-therefore a scripted edit of the routed database (``eco/scripts/``). It
+therefore a scripted edit of the routed database (``eco/scripts/``). Its
+first step moves every always-on buffer between a trace-domain output and its
+clamps into ``PD_TRACE``, inside the region and on ``VDD_TRACE``. It
 takes the three scan flops off their chains and removes them, adds the three
 ``DFFASRHQNx1`` flops with a tie cell each (for the set, and for the first
 stage's D), and reconnects the reset, request and scan nets. The flops keep
 the output nets of the flops that they replace, so no inverter is added.
 Two flops move from longer always-on chains into the chain that lost the
 three, between two flops of the same clock close by, so that the chains stay
-within one flop of each other. Only the new cells are legalized, with every
-other cell locked.
+within one flop of each other. Only the new and the moved cells are
+legalized, with every other cell locked.
 
 The touched nets cannot be routed alone. Routed among release 1.2's wires,
 with the old guides, the fresh guides of a new global route, or the cells at
@@ -921,6 +923,6 @@ The ECO has its own sign-off configuration,
 ``signoff/next_fetch_predictor_eco.toml``, with the same locked limits and
 bumps. Its ``[frozen]`` table holds it to release 1.2's routed database
 (ports, pins and their order, outline, placement and clock tree), with the
-removed and added flops listed as exceptions, and its goals bound the cells
+removed and added flops and the moved buffers listed as exceptions, and its goals bound the cells
 added, removed and moved and the nets routed again, as the edit list gives
 them. ``make signoff`` builds and signs off release 1.2 and then the ECO.
