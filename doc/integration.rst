@@ -18,8 +18,9 @@ every view described here.
 
 Release 1.3 changes the AHB reset and moves into the trace domain the buffers
 that release 1.2's flow left between trace-domain outputs and their clamps, as
-an ECO on release 1.2's routed database (run 21). The figures in this guide are release 1.2's from
-run 21, and the table of figures below adds the ECO's from run 26.
+an ECO on release 1.2's routed database (run 21). The figures in this guide
+are release 1.2's from run 21, and the table of figures below adds the ECO's
+from run 26.
 
 Views
 -----

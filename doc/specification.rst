@@ -923,6 +923,6 @@ The ECO has its own sign-off configuration,
 ``signoff/next_fetch_predictor_eco.toml``, with the same locked limits and
 bumps. Its ``[frozen]`` table holds it to release 1.2's routed database
 (ports, pins and their order, outline, placement and clock tree), with the
-removed and added flops and the moved buffers listed as exceptions, and its goals bound the cells
-added, removed and moved and the nets routed again, as the edit list gives
-them. ``make signoff`` builds and signs off release 1.2 and then the ECO.
+removed and added flops and the moved buffers listed as exceptions, and its
+goals bound the cells added, removed and moved and the nets routed again, as
+the edit list gives them. ``make signoff`` builds and signs off release 1.2 and then the ECO.
